@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written by readers who had only the
+requirements and the plan. Each of them worked concrete cases through it and
+kept only faults they could show. A second round of cases was taken after the
+specification was written. The plan was corrected as listed, and each row
+names the test or run that covers it. Bench runs are named by their
+``+test`` plusarg.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A setting written while a block is in flight took effect between its
+       up and down sweeps, so the block matched neither setting.
+     - high
+     - Every block copies waveform, threshold, pair window and Doppler scale
+       at its first beat and carries the copy to the product pass, detector
+       and pairing.
+     - ``workload`` writes the next block's settings inside each block's
+       span, and every block is checked against the model with its own
+       settings.
+   * - With detection on lags 0 to 255, an echo at a block edge was
+       reported twice, or lost when its up and down peaks fell in different
+       blocks.
+     - high
+     - Detection window of lags 1 to 273, ownership of the range sums 16 to
+       527, pair window 0 to 15, replicas of at most 238 samples.
+     - ``edges``: echoes at block-relative lags 250 to 260 with zero and
+       the largest lag difference, one report each.
+   * - A 32-bit threshold could not express a level above noise at large
+       block exponents, and its effect moved by 18 dB with the exponent.
+     - medium
+     - Threshold as mantissa and exponent, compared exactly with the
+       magnitude at its exponent.
+     - ``threshold``: the same noise with and without a strong echo and at
+       two levels 6 dB apart, decisions equal to the model's.
+   * - A replica bank was reloaded while a block that had selected it had
+       not reached its product pass.
+     - medium
+     - Such a write is refused and reported in STATUS.REFUSED (second round,
+       case 2, replaced the wait of the first fix).
+     - ``replica_switch``: switch HFM to LFM and at once reload HFM, every
+       block matches the model, refused words are retried.
+   * - Block floating point overflowed in the first forward pass
+       ((a − b)·W up to 2.83) and in the first down pass when its shift
+       came from the up sweep.
+     - medium
+     - Fixed shift 2 in forward pass 0; the product pass records the class
+       of each product, and the down sweep takes its first shift from the
+       down products.
+     - ``overflow`` with both cases, and an assertion in every butterfly
+       that no result leaves 16 bits.
+   * - ``cpu_rst_n`` during a waiting replica access: a late acknowledge
+       completed a later access, or a write landed at a later access's
+       address.
+     - medium
+     - The ``clk`` side drops an access not yet granted when the request
+       falls and reports busy; the ``cpu_clk`` side waits for busy low after
+       its reset; held address and data flops have no reset.
+     - ``cpu_reset``: the reset at its minimum length in each cycle of a
+       stalled replica access, then an access in the first cycle after it.
+   * - ``rst_n`` in mid-crossing gave ``reg_ack`` with zero data, and
+       enable and address flops clearing at different times could write a
+       bin that was never addressed.
+     - medium
+     - Read data flops have no reset; SRAM MEN, WEN and REN flops reset on a
+       clock edge, address and data flops have none; replica contents
+       survive a core reset.
+     - ``core_reset``: ``rst_n`` in each cycle of a register read and of a
+       replica write, then all 512 bins of both banks read back.
+   * - SRAM data and address inputs need about 1.0 to 1.1 ns of hold at the
+       slow corner, more than an early SRAM clock gives under 5% OCV.
+     - medium
+     - SRAM clock 0.5 to 1 ns early plus about 500 delay cells at SRAM
+       inputs, in the cell budget.
+     - Post-CTS hold report on every SRAM input at the slow and fast
+       corners (first full pass, not yet run).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Three blocks can be in flight when blocks arrive back to back (one in
+       the down sweep, one in the forward engine, one entering the FIFO), so
+       two settings copies are one too few.
+     - high
+     - Three settings slots, allocated in turn at a block's first beat and
+       freed when its report leaves pairing or the block is discarded.
+     - ``throughput`` with settings that change from block to block.
+   * - A replica write waiting for a block that selected the bank hangs the
+       register port when backpressure or a stopped beamformer holds the
+       block before its product pass.
+     - high
+     - Such a write is acknowledged at once without being performed, and
+       STATUS.REFUSED is set so that software can retry. Writes never wait.
+     - ``replica_switch``, and ``stalls`` with the output held.
+   * - A core reset in mid-block leaves a short block behind it, and a loader
+       that counts 256 beats mixes two beams in every later block.
+     - high
+     - Blocks are framed by TLAST. A block without exactly 256 beats is
+       discarded with no report, and its beam loses its history.
+     - ``framing`` and ``core_reset`` (the stream goes on after the reset
+       and the rest of the block is discarded).
+   * - The same echo in two blocks can have its peaks one lag apart, because
+       the blocks have different exponents and rounding, so it can fall
+       outside both blocks' owned sums or inside both.
+     - medium
+     - Pairs one lag outside either owned edge (sums 14, 15, 528, 529) are
+       reported with the EDGE flag for the tracker to merge. The detection
+       window runs to lag 273 and replicas are at most 238 samples.
+     - ``edges`` with peaks one lag outside the owned range.
+   * - An asynchronously asserted core reset clears the replica address
+       while the SRAM enable flops, reset on a clock edge, still issue a
+       write, so a wrong replica word is overwritten.
+     - medium
+     - The reset synchronizer synchronizes assertion as well as release, so
+       every flop of the domain enters reset on the same edge and the write
+       already issued completes with its own address.
+     - Recovery and removal of the synchronized reset are timed by static
+       timing, and the crossing check holds the raw reset to the
+       synchronizer alone. Zero-delay simulation cannot show this case.
+   * - A register request held through a core reset is performed after it
+       with the cleared replica address, so replica word 0 is overwritten.
+     - medium
+     - After a core reset, replica data writes are refused until
+       REPLICA_ADDR is written again, shown by STATUS.ADDRESS_LOST.
+     - ``core_reset``: a replica write in flight across the reset, then the
+       banks read back.

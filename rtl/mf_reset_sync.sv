@@ -1,0 +1,23 @@
+// Reset synchronizer: assertion and release both follow the clock
+//
+// Both edges are synchronized so that every flop of the domain, including the
+// SRAM enable flops, enters and leaves reset on the same edge. In scan mode
+// the pin drives the reset directly.
+module mf_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
+  end
+
+  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+
+endmodule
