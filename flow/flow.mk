@@ -1,0 +1,122 @@
+# Flow rules for candytuft_mf, included by the top Makefile
+
+THREADS ?= 8
+FLOW_BUILD := build/candytuft_mf
+OPENROAD_RUN = mkdir -p $(FLOW_BUILD)/logs && BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: synth floorplan pdn place flow-checks check-floorplan flow-ci flow-tools
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_2_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb
+flow-checks: $(FLOW_BUILD)/reports/3_place_checks.ok
+flow-ci: flow-checks check-floorplan
+
+flow-tools:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@command -v openroad > /dev/null || { echo "openroad not found"; exit 1; }
+
+# Stages rerun when the content of their inputs changes, not their dates.
+# Each stage depends on a stamp that holds the hashes of its inputs, and the
+# stamp is rewritten only when a hash differs.
+STAGE_COMMON := flow/scripts/common.tcl flow/scripts/settings.tcl flow/constraints/candytuft_mf_func.sdc
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/scripts/synth_keep_units.tcl flow/constraints/candytuft_mf_func.sdc
+FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_COMMON)
+PDN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON)
+PLACE_INPUTS := $(FLOW_BUILD)/2_2_pdn.odb flow/scripts/place.tcl $(STAGE_COMMON)
+CHECK_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/checks.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
+$(FLOW_BUILD)/stamps/floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/stamps/pdn.sha: STAGE_INPUTS = $(PDN_INPUTS)
+$(FLOW_BUILD)/stamps/place.sha: STAGE_INPUTS = $(PLACE_INPUTS)
+$(FLOW_BUILD)/stamps/checks.sha: STAGE_INPUTS = $(CHECK_INPUTS)
+
+$(FLOW_BUILD)/stamps/floorplan.sha: $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/stamps/pdn.sha: $(FLOW_BUILD)/2_1_floorplan.odb
+$(FLOW_BUILD)/stamps/place.sha: $(FLOW_BUILD)/2_2_pdn.odb
+$(FLOW_BUILD)/stamps/checks.sha: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# synthesis
+# ORFS keeps its own work area, which is cleared so that a changed input is
+# always synthesized afresh.
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/candytuft_mf/base
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth.sha | flow-tools
+	rm -rf $(FLOW_BUILD)/orfs
+	mkdir -p $(FLOW_BUILD)/logs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(THREADS) synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/1_synth.odb
+	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/candytuft_mf/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# OpenROAD stages
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.sha | flow-tools
+	$(OPENROAD_RUN) flow/scripts/floorplan.tcl > $(FLOW_BUILD)/logs/2_1_floorplan.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/2_1_floorplan.log; exit 1; }
+
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/stamps/pdn.sha | flow-tools
+	$(OPENROAD_RUN) flow/scripts/pdn.tcl > $(FLOW_BUILD)/logs/2_2_pdn.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/2_2_pdn.log; exit 1; }
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.sha | flow-tools
+	$(OPENROAD_RUN) flow/scripts/place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/3_place.log; exit 1; }
+
+$(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
+
+# checks
+# The summary is written whether or not the checks pass, so success is marked
+# by a file of its own.
+$(FLOW_BUILD)/reports/3_place_checks.ok: $(FLOW_BUILD)/stamps/checks.sha | flow-tools
+	rm -f $@
+	$(OPENROAD_RUN) flow/scripts/checks.tcl > $(FLOW_BUILD)/logs/3_place_checks.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/3_place_checks.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/3_place_summary.rpt
+	touch $@
+
+check-floorplan: $(FLOW_BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --settings flow/scripts/settings.tcl --def $(FLOW_BUILD)/3_place.def
+
+# The placed-design checks are run once on deliberately bad inputs, and each
+# must fail with its own message.
+FLOW_SELFTEST := $(FLOW_BUILD)/selftest
+CHECK_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/scripts/checks.tcl
+
+.PHONY: flow-selftest
+flow-selftest: $(FLOW_BUILD)/3_place.odb | flow-tools
+	rm -rf $(FLOW_SELFTEST)
+	mkdir -p $(FLOW_SELFTEST)/unmatched $(FLOW_SELFTEST)/unconstrained $(FLOW_SELFTEST)/damaged
+	cp $(FLOW_BUILD)/3_place.odb $(FLOW_SELFTEST)/unmatched/
+	cp $(FLOW_BUILD)/3_place.odb $(FLOW_SELFTEST)/unconstrained/
+	SOURCE_DB=$(FLOW_BUILD)/3_place.odb BUILD_DIR=$(FLOW_SELFTEST)/damaged \
+	  openroad -no_init -exit tests/cases/flow_bad/damage_layout.tcl > $(FLOW_SELFTEST)/damage.log 2>&1
+	! BUILD_DIR=$(FLOW_SELFTEST)/unmatched FUNC_SDC=tests/cases/flow_bad/unmatched_port.sdc \
+	  $(CHECK_RUN) > $(FLOW_SELFTEST)/unmatched.log 2>&1
+	grep "FLW-0002" $(FLOW_SELFTEST)/unmatched.log
+	! BUILD_DIR=$(FLOW_SELFTEST)/unconstrained FUNC_SDC=tests/cases/flow_bad/missing_output_delay.sdc \
+	  $(CHECK_RUN) > $(FLOW_SELFTEST)/unconstrained.log 2>&1
+	grep "FAILED: unconstrained endpoints" $(FLOW_SELFTEST)/unconstrained/reports/3_place_summary.rpt
+	! BUILD_DIR=$(FLOW_SELFTEST)/damaged $(CHECK_RUN) > $(FLOW_SELFTEST)/damaged.log 2>&1
+	grep "FAILED: overlap1.macro overlaps overlap0.macro" $(FLOW_SELFTEST)/damaged/reports/3_place_summary.rpt
+	grep "FAILED: replica_lfm.macro is R0, MX expected" $(FLOW_SELFTEST)/damaged/reports/3_place_summary.rpt
+	grep "FAILED: inverse_bank0.macro/VDDARRAY! is not on VDD" $(FLOW_SELFTEST)/damaged/reports/3_place_summary.rpt
+	@echo "flow checks fail on every bad input"
+
+# Congestion estimate, outside CI
+.PHONY: congestion
+congestion: $(FLOW_BUILD)/3_place.odb | flow-tools
+	$(OPENROAD_RUN) flow/scripts/congestion.tcl > $(FLOW_BUILD)/logs/3_place_congestion.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/3_place_congestion.log; exit 1; }
+	grep -A12 "Final congestion report" $(FLOW_BUILD)/logs/3_place_congestion.log

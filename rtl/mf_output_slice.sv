@@ -1,0 +1,83 @@
+// Two-entry register slice on m_axis
+//
+// The output register drives the pins. A word that arrives while the output
+// is stalled waits in the spare register, and in_ready is simply "spare
+// empty", so m_axis_tready reaches only register loads.
+module mf_output_slice (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+  output logic        in_ready,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tlast,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready
+);
+
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_last;
+  logic        in_accept;
+  logic        output_open;
+  logic        output_load;
+  logic        spare_load;
+  logic        output_clk;
+  logic        spare_clk;
+
+  assign in_ready    = !spare_valid;
+  assign in_accept   = in_valid && !spare_valid;
+  assign output_open = m_axis_tready || !m_axis_tvalid;
+  assign output_load = output_open && (spare_valid || in_accept);
+  assign spare_load  = !output_open && in_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      spare_valid   <= 1'b0;
+    end else begin
+      if (output_open) begin
+        m_axis_tvalid <= spare_valid || in_accept;
+        spare_valid   <= 1'b0;
+      end else if (in_accept) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  // output register
+  mf_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (spare_valid) begin
+      m_axis_tdata <= spare_data;
+      m_axis_tlast <= spare_last;
+    end else begin
+      m_axis_tdata <= in_data;
+      m_axis_tlast <= in_last;
+    end
+  end
+
+  // spare register
+  mf_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+    spare_last <= in_last;
+  end
+
+endmodule

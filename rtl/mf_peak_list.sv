@@ -1,0 +1,82 @@
+// Peak list of one sweep, strongest first
+//
+// Every entry compares its magnitude with the candidate at once. Entries that
+// are at least as strong stay, the candidate takes the first other position,
+// and the entries behind it move down by one, so the last entry of a full list
+// falls off. Valid entries always form a prefix of the list.
+module mf_peak_list #(
+  parameter int DEPTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+  input  logic                  clear,
+  input  logic                  insert_valid,
+  input  logic [8:0]            insert_lag,
+  input  logic [31:0]           insert_magnitude,
+  output logic [DEPTH-1:0]      entry_valid,
+  output logic [DEPTH-1:0][8:0] entry_lag
+);
+
+  logic [DEPTH-1:0][31:0] entry_magnitude;
+  logic [DEPTH-1:0]       keep;
+  logic [DEPTH-1:0]       take;
+  logic [DEPTH-1:0]       next_valid;
+
+  // position of the candidate
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      keep[i] = entry_valid[i] && entry_magnitude[i] >= insert_magnitude;
+    end
+    take[0] = !keep[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      take[i] = keep[i-1] && !keep[i];
+    end
+    next_valid[0] = 1'b1;
+    for (int i = 1; i < DEPTH; i++) begin
+      next_valid[i] = keep[i] || take[i] || entry_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (clear) begin
+      entry_valid <= '0;
+    end else if (insert_valid) begin
+      entry_valid <= next_valid;
+    end
+  end
+
+  // entry registers
+  // Each entry has its own gate, so entries that keep their place are not
+  // clocked and need no hold path.
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic entry_clk;
+    logic entry_load;
+
+    assign entry_load = insert_valid && !keep[i];
+
+    mf_clock_gate gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i == 0) begin : head
+      always_ff @(posedge entry_clk) begin
+        entry_lag[i]       <= insert_lag;
+        entry_magnitude[i] <= insert_magnitude;
+      end
+    end else begin : tail
+      always_ff @(posedge entry_clk) begin
+        entry_lag[i]       <= take[i] ? insert_lag : entry_lag[i-1];
+        entry_magnitude[i] <= take[i] ? insert_magnitude : entry_magnitude[i-1];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(clear && insert_valid));
+
+endmodule
