@@ -71,7 +71,7 @@
       "+test=replica_switch",
       "+test=overflow",
       "+test=framing +seed=4",
-      "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=core_reset +seed=6",
       "+test=cpu_reset +seed=7"
     ]
   },

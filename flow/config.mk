@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # mapping
-# The area script gave faster logic than the speed script on this kit.
+# ABC's area script maps this kit to faster logic than its speed script.
 export ABC_AREA = 1
 
 # Units stay modules so that every cell carries its unit's prefix in the

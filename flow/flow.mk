@@ -1,6 +1,7 @@
 # Flow rules for candytuft_mf, included by the top Makefile
 
 THREADS ?= 8
+PYTHON ?= python3
 FLOW_BUILD := build/candytuft_mf
 OPENROAD_RUN = mkdir -p $(FLOW_BUILD)/logs && BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
@@ -26,7 +27,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/scripts/synth_k
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_COMMON)
 PDN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON)
 PLACE_INPUTS := $(FLOW_BUILD)/2_2_pdn.odb flow/scripts/place.tcl $(STAGE_COMMON)
-CHECK_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/checks.tcl $(STAGE_COMMON)
+CHECK_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/checks.tcl flow/scripts/check_shift.tcl flow/constraints/candytuft_mf_shift.sdc $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
 $(FLOW_BUILD)/stamps/floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
@@ -83,11 +84,13 @@ $(FLOW_BUILD)/reports/3_place_checks.ok: $(FLOW_BUILD)/stamps/checks.sha | flow-
 	rm -f $@
 	$(OPENROAD_RUN) flow/scripts/checks.tcl > $(FLOW_BUILD)/logs/3_place_checks.log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/logs/3_place_checks.log; exit 1; }
+	$(OPENROAD_RUN) flow/scripts/check_shift.tcl > $(FLOW_BUILD)/logs/3_place_shift.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/3_place_shift.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/3_place_summary.rpt
 	touch $@
 
 check-floorplan: $(FLOW_BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --settings flow/scripts/settings.tcl --def $(FLOW_BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/scripts/settings.tcl --def $(FLOW_BUILD)/3_place.def
 
 # The placed-design checks are run once on deliberately bad inputs, and each
 # must fail with its own message.

@@ -1,6 +1,6 @@
 // Candytuft-MF replica correlator, top level
 module candytuft_mf #(
-  parameter int PEAK_DEPTH = 8
+  parameter int PEAK_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,8 +4,9 @@
 // later: operand registers, 17x8 partial products, their sums, add and
 // subtract, and rounding. The multiplier always forms x * (c - j*s), with
 // x = a - b in the DIF form and x = b in the DIT form, so the inverse engine
-// feeds the conjugate twiddle and the product pass feeds b = 0 with the
-// replica bin as (c, s). Each operation carries its own form and shift.
+// feeds the conjugate twiddle. A product step feeds the replica bin as (c, s)
+// with b = 0 in the DIF form or a = 0 in the DIT form. Each operation
+// carries its own form and shift.
 module mf_butterfly (
   input  logic        clk,
   input  logic        rst_n,
@@ -226,9 +227,9 @@ module mf_butterfly (
     end
   end
 
-  // The shift rule keeps every result in 16 bits, so the upper quotient bits
-  // are never stored. The bench stops here if a result would wrap.
-  always_ff @(posedge clk) begin
+  // Only 16 bits of each quotient are stored. The shift rule keeps every
+  // result in range, and this check stops the bench if one would wrap.
+  always @(posedge clk) begin
     if (sum_valid) begin
       assert (&fits);
     end

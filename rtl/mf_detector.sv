@@ -1,11 +1,10 @@
 // Detector: squared magnitude, threshold, local maxima and the two peak lists
 //
-// Each lag of a sweep goes through the operand, partial product and magnitude
-// registers. The sweep's effective threshold follows lag 0 through the same
-// stages, so it changes only after the previous sweep has been judged. Lag n is judged when lag n+1 reaches the magnitude stage and goes
-// into its sweep's list one cycle later. After the down sweep's last lag the
-// lists are complete and pairing is started, and backend_idle stays low from
-// the up sweep's lag 0 until pairing reports the block done.
+// Lags pass through operand, partial product and magnitude registers, and the
+// sweep's effective threshold follows lag 0 through the same stages. Lag n is
+// judged when lag n+1 reaches the magnitude register and enters its sweep's
+// list one cycle later. Pairing starts once the down sweep's lag 273 is in,
+// and backend_idle is low from the up sweep's lag 0 until pairing is done.
 module mf_detector #(
   parameter int PEAK_DEPTH = 8
 ) (
@@ -38,14 +37,14 @@ module mf_detector #(
   localparam logic [8:0] LAST_LAG = 9'd274;
 
   // operand registers
-  logic              operand_valid;
+  logic               operand_valid;
   logic signed [15:0] operand_re;
   logic signed [15:0] operand_im;
-  logic [8:0]        operand_index;
-  logic              operand_sweep;
-  logic [5:0]        operand_exponent;
-  logic [1:0]        operand_slot;
-  logic              operand_clk;
+  logic [8:0]         operand_index;
+  logic               operand_sweep;
+  logic [5:0]         operand_exponent;
+  logic [1:0]         operand_slot;
+  logic               operand_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -105,8 +105,10 @@ module mf_forward_engine (
     state_next = state;
     case (state)
       IDLE: begin
-        if (load_valid) begin
-          state_next = load_abort ? FLUSH : LOAD;
+        if (load_valid && load_abort) begin
+          state_next = FLUSH;
+        end else if (load_valid) begin
+          state_next = LOAD;
         end
       end
       LOAD: begin
@@ -151,9 +153,6 @@ module mf_forward_engine (
         if (last_read) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end
@@ -478,7 +477,7 @@ module mf_forward_engine (
   assign product_done_slot = slot;
 
   // The write addresses of pass 0 count pairs, so the loader must send n in order.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       if (load_accept) begin
         assert (load_index == read_count[7:0]);

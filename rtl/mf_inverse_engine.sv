@@ -117,17 +117,16 @@ module mf_inverse_engine (
         end
       end
       DRAIN: begin
-        if (drained) begin
-          state_next = (phase == DOWN && pass_number == 4'd8) ? FINISH : READ;
+        if (drained && phase == DOWN && pass_number == 4'd8) begin
+          state_next = FINISH;
+        end else if (drained) begin
+          state_next = READ;
         end
       end
       FINISH: begin
         if (!edge_streaming) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end
@@ -193,7 +192,6 @@ module mf_inverse_engine (
       exponent      <= 6'd0;
     end else if (product_start) begin
       base_exponent <= product_exponent;
-      exponent      <= product_exponent;
     end else begin
       exponent <= exponent_next;
     end
@@ -513,7 +511,7 @@ module mf_inverse_engine (
     lag_slot     <= slot;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (lag_load) begin
       assert (!(edge_streaming && result_valid && last_pass));
     end

@@ -1,11 +1,10 @@
 // Pairing of up and down peaks into detection words
 //
-// A one-hot position walks the up list, one entry per cycle. Each up entry is
-// compared with every down entry at once, and the first allowed down entry
-// that is not yet taken is marked taken. We hold every new pair in a pending
-// register until the next pair or the end of the walk is known, so TLAST can
-// go with the last word. A block without a pair sends one empty word. When
-// the last word is in the output slice the slot is freed.
+// A one-hot position walks the up list, one entry per cycle, and each up entry
+// takes the first allowed down entry that is not yet taken. We hold every pair
+// in a pending register until the next pair or the end of the walk, so TLAST
+// goes with the last word. The slot is freed once the last word (or the empty
+// word of a block without pairs) is in the output slice.
 module mf_pairing #(
   parameter int PEAK_DEPTH = 8
 ) (

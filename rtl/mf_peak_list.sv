@@ -1,9 +1,8 @@
 // Peak list of one sweep, strongest first
 //
-// Every entry compares its magnitude with the candidate at once. Entries that
-// are at least as strong stay, the candidate takes the first other position,
-// and the entries behind it move down by one, so the last entry of a full list
-// falls off. Valid entries always form a prefix of the list.
+// Every entry compares its magnitude with the candidate at once. Entries at
+// least as strong stay, the candidate takes the next position, and the entries
+// behind it move down by one, so a full list drops its last entry.
 module mf_peak_list #(
   parameter int DEPTH = 8
 ) (
@@ -50,12 +49,24 @@ module mf_peak_list #(
 
   // entry registers
   // Each entry has its own gate, so entries that keep their place are not
-  // clocked and need no hold path.
+  // clocked and need no recirculating mux.
   for (genvar i = 0; i < DEPTH; i++) begin : entry
-    logic entry_clk;
-    logic entry_load;
+    logic        entry_clk;
+    logic        entry_load;
+    logic [8:0]  source_lag;
+    logic [31:0] source_magnitude;
+    logic [8:0]  lag;
+    logic [31:0] magnitude;
 
     assign entry_load = insert_valid && !keep[i];
+
+    if (i == 0) begin : head
+      assign source_lag       = insert_lag;
+      assign source_magnitude = insert_magnitude;
+    end else begin : tail
+      assign source_lag       = take[i] ? insert_lag : entry_lag[i-1];
+      assign source_magnitude = take[i] ? insert_magnitude : entry_magnitude[i-1];
+    end
 
     mf_clock_gate gate (
       .clk         (clk),
@@ -64,17 +75,13 @@ module mf_peak_list #(
       .gated_clk   (entry_clk)
     );
 
-    if (i == 0) begin : head
-      always_ff @(posedge entry_clk) begin
-        entry_lag[i]       <= insert_lag;
-        entry_magnitude[i] <= insert_magnitude;
-      end
-    end else begin : tail
-      always_ff @(posedge entry_clk) begin
-        entry_lag[i]       <= take[i] ? insert_lag : entry_lag[i-1];
-        entry_magnitude[i] <= take[i] ? insert_magnitude : entry_magnitude[i-1];
-      end
+    always_ff @(posedge entry_clk) begin
+      lag       <= source_lag;
+      magnitude <= source_magnitude;
     end
+
+    assign entry_lag[i]       = lag;
+    assign entry_magnitude[i] = magnitude;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(clear && insert_valid));

@@ -150,8 +150,8 @@ module mf_twiddle_rom (
     endcase
   end
 
-  // Indices 128 to 255 are a quarter turn on, so (c, s) becomes (-s, c). The
-  // conjugate only negates the sine, so every output needs one negation at most.
+  // Indices 128 to 255 are a quarter turn on and take (-s, c) from the table.
+  // With the conjugate folded in here, each output needs one negation at most.
   always_comb begin
     if (index[7]) begin
       cosine_next = -table_sine;

@@ -130,7 +130,6 @@ module candytuft_mf_tb;
 
   // Bench state shared between processes
   longint cycle_count = 0;
-  longint cpu_cycle_count = 0;
   longint last_activity = 0;
   int     error_count = 0;
   bit     checks_armed = 1'b0;
@@ -139,7 +138,6 @@ module candytuft_mf_tb;
   int     groups_started = 0;
   int     resets_done = 0;
   longint group_first_cycle [MAX_GROUPS];
-  longint group_last_cycle [MAX_GROUPS];
   bit     group_complete [MAX_GROUPS];
 
   logic [31:0] shadow_control = '0;
@@ -490,7 +488,9 @@ module candytuft_mf_tb;
   //--------------------------------------------------------------------
   // Clock-domain monitors
 
-  // Core domain: reset model, input framing, output checks
+  // Core domain: reset model, input framing, output checks. Inputs are
+  // driven on falling edges, because a Verilator process resumed on a rising
+  // edge already sees flops written on that edge.
   always @(posedge clk) begin
     bit in_reset;
     in_reset = !core_sync2;
@@ -632,7 +632,6 @@ module candytuft_mf_tb;
     ack_previous = reg_ack;
     cpu_sync2 = cpu_sync1;
     cpu_sync1 = cpu_rst_n;
-    cpu_cycle_count++;
   end
 
   //--------------------------------------------------------------------
@@ -1014,7 +1013,6 @@ module candytuft_mf_tb;
     logic [31:0] unused;
     longint guard_cycle;
     bit accepted_any;
-    int wait_cycles;
 
     // Last block that selected this bank before the switch
     guard_cycle = -1;
@@ -1130,7 +1128,6 @@ module candytuft_mf_tb;
         groups_started = group + 1;
       end
     end
-    group_last_cycle[group] = accepted_cycle;
     group_complete[group] = 1'b1;
     if (fifo_depth_checks && group < fifo_check_groups && group + 1 < group_count) begin
       fork
@@ -1466,7 +1463,6 @@ module candytuft_mf_tb;
     longint last_witness;
     int bin;
     int direct_step;
-    int closing_step;
     int trial;
     logic [31:0] value;
     logic [31:0] unused;
@@ -1478,7 +1474,6 @@ module candytuft_mf_tb;
     last_witness = -1;
     bin = 5;
     direct_step = 0;
-    closing_step = 0;
     trial = 0;
     reg_write(REPLICA_ADDR, (32'(bank) << 9) | 32'(bin));
 
@@ -1502,12 +1497,19 @@ module candytuft_mf_tb;
       end
       if (short_offset >= 0) begin
         offset = short_offset;
-      end else if (pending_offset.size() > 0) begin
-        offset = slow + closing_step;
-        closing_step = (closing_step + 1) % DIRECT_EXTRA;
       end else begin
-        offset = (direct_step < DIRECT_EXTRA) ? slow + direct_step : 40 * (direct_step - DIRECT_EXTRA + 1);
-        direct_step = (direct_step + 1) % (DIRECT_EXTRA + 4);
+        offset = -1;
+        for (int i = slow; i < target; i++) begin
+          if (!covered[i]) begin
+            offset = i;
+            break;
+          end
+        end
+        if (offset < 0 && pending_offset.size() > 0) offset = slow;
+        if (offset < 0) begin
+          offset = 40 * (direct_step + 1);
+          direct_step = (direct_step + 1) % 4;
+        end
       end
 
       port_acquire();

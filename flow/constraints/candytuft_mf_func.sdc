@@ -74,7 +74,8 @@ set_output_delay {*}$cpu_clock -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cpu_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cpu_clk] -to [get_clocks clk]
 
-# Same bound towards cpu_clk, one period of 25 ns.
+# The acknowledge and busy levels and the read data towards cpu_clk get the
+# same bound, one cpu_clk period of 25 ns, and no hold check.
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cpu_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cpu_clk]
 
@@ -88,6 +89,7 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# cpu_rst_n, the same way on cpu_clk with one period of 25 ns
 set_input_delay 0.0 -clock cpu_clk [get_ports cpu_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports cpu_rst_n]
 set_false_path -hold -from [get_ports cpu_rst_n]

@@ -56,5 +56,6 @@ set_output_delay {*}$cpu_clock -min 0.0 $cpu_outputs
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks cpu_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cpu_clk] -to [get_clocks clk]
 
+# The same bound and no hold check towards cpu_clk.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cpu_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cpu_clk]

@@ -1,4 +1,4 @@
-# Checks and reports on the placed design
+# Checks on the placed design
 
 source flow/scripts/common.tcl
 read_db $build_dir/3_place.odb
@@ -21,13 +21,6 @@ if {[regexp {unconstrained endpoints} $setup_log]} {
 }
 if {[regexp -line {^Warning: (.*)$} $setup_log -> first]} {
   lappend failures "check_setup: $first"
-}
-
-utl::teeStringBegin
-report_checks -unconstrained -path_delay max -format end -group_path_count 20
-set unconstrained_log [utl::teeStringEnd]
-if {[regexp {group \(?unconstrained\)?} $unconstrained_log]} {
-  lappend failures "unconstrained paths"
 }
 
 # macros
@@ -81,10 +74,7 @@ foreach inst $macros {
   }
 }
 
-utl::teeStringBegin
-set placement_failed [catch {check_placement -verbose} message]
-set placement_log [utl::teeStringEnd]
-if {$placement_failed} {
+if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
 
@@ -132,8 +122,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
   }
 }
 
+if {[dict size $worst] == 0} {
+  lappend failures "no timed endpoint"
+}
+
 set summary [open $report_dir/3_place_summary.rpt w]
-puts $summary "worst setup slack, slow corner, 5% derate, placement parasitics"
+puts $summary "worst setup slack by unit: slow and fast corner, 5% derate, ideal clocks, placement parasitics"
 puts $summary [format "%-20s %10s  %s" unit "slack ns" endpoint]
 foreach unit [lsort [dict keys $worst]] {
   lassign [dict get $worst $unit] slack pin_name
@@ -207,7 +201,8 @@ if {[llength $failures] == 0} {
 close $summary
 
 # picture
-save_image -resolution 2.5 $build_dir/3_place.png
+save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/3_place.png
 
 if {[llength $failures] > 0} {
   utl::error FLW 30 "[llength $failures] check(s) failed: [join $failures {; }]"

@@ -1,4 +1,4 @@
-# Libraries, corners and parasitics shared by every stage
+# Libraries, corners and constraint reading for every OpenROAD stage
 
 source flow/scripts/settings.tcl
 

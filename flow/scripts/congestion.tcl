@@ -13,7 +13,7 @@ file mkdir $report_dir
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, rows, tracks, pins and scan flops
+# Floorplan stage
 
 source flow/scripts/common.tcl
 read_technology
@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 
+# die width w from (w - 2 margin_x) (w / aspect - 2 margin_y) = core area
 set a [expr {1.0 / $core_aspect}]
 set b [expr {-2.0 * ($core_margin_y + $core_margin_x / $core_aspect)}]
 set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
@@ -122,14 +123,18 @@ proc extent {arrangement column row side} {
 
 set west_width [expr {max([extent $arrangement west north width], [extent $arrangement west south width])}]
 set centre_width [expr {max([extent $arrangement centre north width], [extent $arrangement centre south width])}]
-set north_height [extent $arrangement west north height]
-set south_height [extent $arrangement west south height]
+set north_height [expr {max([extent $arrangement west north height], [extent $arrangement centre north height])}]
+set south_height [expr {max([extent $arrangement west south height], [extent $arrangement centre south height])}]
 set west_x [expr {$core_left + $macro_halo}]
 set centre_x [expr {$west_x + $west_width + 2.0 * $macro_halo}]
 set east_column [expr {$core_right - ($centre_x + $centre_width + $macro_halo)}]
 set strip [expr {($core_height - 2.0 * $north_height - 2.0 * $south_height - $macro_gap) / 2.0}]
 utl::info FLW 15 [format "logic strips %.1f um high, east column %.1f um wide" $strip $east_column]
-if {$strip < 2.0 * $macro_halo + 10 * $row_height || $east_column < 10 * $site_width} {
+
+# A strip must keep rows between the halos of its pair, and the south edge of
+# the east column must take the south pins two Metal2 tracks apart.
+set south_room [expr {2 * 0.48 * [llength [get_ports $pins_south]]}]
+if {$strip < 2.0 * $macro_halo + 10 * $row_height || $east_column < $south_room} {
   utl::error FLW 16 "the macro arrangement does not fit the core"
 }
 

@@ -1,4 +1,4 @@
-# Power grid
+# Power grid stage
 
 source flow/scripts/common.tcl
 read_db $build_dir/2_1_floorplan.odb

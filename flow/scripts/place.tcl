@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, repair and legalization
+# Placement stage
 
 source flow/scripts/common.tcl
 read_db $build_dir/2_2_pdn.odb
