@@ -124,9 +124,12 @@ With inputs *a* and *b*, twiddle (c, s) and pass shift *sh*:
        ``rshift(xi·ur − xr·ui, 15+sh)``
      -
 
-Every product and sum is exact before the single rounding. The product pass
-is the forward butterfly's lower half with d = X and (c, s) = (ur, ui), so
-both multipliers need no extra mode.
+Every product and sum is exact before the single rounding. In the forward
+engine the product pass is the forward butterfly's lower half with d = X and
+(c, s) = (ur, ui). The inverse engine feeds the same bin to its multiplier, which
+always forms x·(c − j·s), and takes X·conj(U) as the upper output of its
+butterfly with a = 0 and b = X. That is the same value bit for bit, so
+neither multiplier needs an extra mode.
 
 Pass order and addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,56 +281,69 @@ or when the loader discards the block. There are three slots, because the
 next block's first beat can be accepted while one block is in the inverse
 engine and one in the forward engine. Slots are allocated in turn, and the
 input buffer holds TREADY low when the next beat could start a block and the
-next slot is not free. With correct framing this never stalls the input,
-since a fourth block cannot reach the FIFO before the oldest has finished.
+next slot is not free. The input buffer cannot know in advance which beat
+carries TLAST, so at full load TREADY drops for one cycle after a block's
+last beat while the slot after next is still in use. This costs no
+throughput, because a fourth block cannot reach the FIFO before the oldest
+has finished.
 
 Schedule and budgets
 --------------------
 
-A pass takes 256 cycles (512 for the product pass) from its first read to
-its last read, plus a drain of L cycles until its last write. The forward and
-inverse engines have the same butterfly pipeline, with L = 10:
+A pass takes 256 cycles (512 for the product pass) from its first read
+request to its last, plus a drain of L = 8 cycles until its last write
+request. Both engines use the same butterfly pipeline, counted from the read
+request:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Cycle
-   * - Read address and enable flops
-     - 0
-   * - SRAM access, read data register
-     - 1, 2
-   * - Operand registers (a, b, twiddle)
-     - 3
-   * - Two multiplier stages (partial products, sum)
-     - 4, 5
-   * - Add and subtract, rounding
-     - 6, 7
-   * - Write address, data and enable flops
-     - 8
-   * - SRAM write
-     - 9
+   * - Cycle
+     - Stage
+   * - 0
+     - read request into the wrapper's pin flops, twiddle index register
+   * - 1
+     - SRAM access
+   * - 2
+     - read data captured at DOUT, twiddle ROM output register
+   * - 3
+     - operand registers (a + b and a − b for the forward form)
+   * - 4
+     - 17×8 partial products
+   * - 5
+     - their sums, the exact complex product
+   * - 6
+     - add and subtract at 2^15 scale
+   * - 7
+     - rounding by 15 + sh into the 16-bit result register
+   * - 8
+     - write request, class tracker, lag register
 
-A pass starts only after the previous one has written everything, because
-its shift needs the previous class. The forward RAM is busy for the load with
-pass 0, eight passes, the product pass, the whole up sweep (the down products
-wait in it) and the first down pass:
+A pass starts only after the previous one has issued its last write, because
+its shift needs the previous class. Pass 0 drains in 6 cycles, because the
+loader's pairs enter at the operand stage. The forward RAM is busy for the
+load with pass 0, eight passes, the product pass, the whole up sweep (the
+down products wait in it) and the reads of the first down pass, after which
+the next block may start loading:
 
 .. list-table::
    :header-rows: 1
 
    * - Span
      - Cycles
-     - At L = 10
+     - At L = 8
    * - Forward RAM busy per block
-     - 19·256 + 512 + 20·L
-     - 5,576 (limit 6,000)
+     - 19·256 + 512 + 18·L + 7
+     - 5,527 (limit 6,000)
    * - Inverse engine busy per block
-     - 512 + 18·256 + 19·L
-     - 5,310
+     - 512 + 18·256 + 19·L + about 20
+     - about 5,290
    * - Last sample to last detection
-     - L + 8·(256 + L) + (512 + L) + 17·(256 + L) + 275 + PEAK_DEPTH + about 10
-     - about 7,500 (limit 9,000)
+     - L + 8·(256 + L) + (512 + L) + 17·(256 + L) + 275 + PEAK_DEPTH + about 15
+     - about 7,420 (limit 9,000)
+
+The bench measures a block interval of 5,531 cycles and a largest latency of
+7,430 cycles at PEAK_DEPTH 4 (run ``signoff-bench2`` in the run table).
 
 The forward RAM is the bottleneck, so the block interval at full load is its
 busy time. The inverse engine starts a block's product pass only when

@@ -29,5 +29,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Ports that the specification gives no budget in functional mode. The scan
+# ports carry half a period each way so that the stitched chain ends stay
+# timed; clocks and resets get the common driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are from the slow
+corner (slow_1p08V_125C) with 5% derate and the specification's
+uncertainty unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm², cells)
+     - Cells
+   * - ``r01`` trial placement, PEAK_DEPTH 8
+     - daa9219
+     - placement, global route estimate
+     - +0.104 (placed), −0.45 (global route)
+     - 0, −3.20
+     - not run
+     - 0
+     - not run
+     - 0.710
+     - 39,074 synthesized
+   * - ``r02`` trial placement, PEAK_DEPTH 4
+     - 8420e7c
+     - placement
+     - +0.376
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.647 after timing-driven growth
+     - 36,083 synthesized
