@@ -77,6 +77,11 @@ class Waveform:
         down = [model.pack_sample(int(r), int(i)) for r, i in zip(*self.down_bins)]
         return [u | d << 32 for u, d in zip(up, down)]
 
+    def centre_bin(self):
+        """Frequency of the up sweep at its middle sample, in bins; the down sweep passes it at the same time."""
+        middle = self.length // 2
+        return float(np.angle(self.up[middle + 1] / self.up[middle])) / (2 * np.pi) * model.POINTS
+
     def peak_level(self):
         """Absolute magnitude (m * 2^2e) of the up-sweep peak of an echo of amplitude 1."""
         window = np.zeros(model.POINTS, dtype=complex)
@@ -278,7 +283,7 @@ def case_edges():
 
 # Echoes of the threshold case in its second round: (up lag, down lag, peak level over the threshold)
 THRESHOLD_ECHOES = [(244, 240, 3.0), (264, 260, 0.4)]
-THRESHOLD_STRONG = (6, 10, 12.0)
+THRESHOLD_STRONG = (6, 10, 5.0)
 THRESHOLD_AMPLITUDE = 0.02
 
 
@@ -339,16 +344,55 @@ OVERFLOW_UP_GAIN = 1.0 / 4096
 OVERFLOW_DOWN_MAGNITUDE = 46000
 OVERFLOW_TONE = 0.667
 
+# Rounding blocks: (beam, waveform, tone offset from the centre bin, amplitude,
+# lag of the ripple crest), then the blocks in stream order as (beam, block)
+ROUNDING_BEAMS = [(2, HFM, 0.3, 0.45, 235), (3, HFM, -2.6, 0.6, 250), (4, LFM, 1.2, 0.35, 228), (5, LFM, -0.8, 0.5, 245)]
+ROUNDING_ORDER = [(2, 0), (3, 0), (2, 1), (3, 1), (2, 2), (4, 0), (5, 0), (4, 1), (5, 1), (4, 2)]
+ROUNDING_SCALES = {2: 77, 3: -32768, 4: 1, 5: 32767}
+ROUNDING_RIPPLE = 0.01
+ROUNDING_RIPPLE_BINS = 2
+ROUNDING_FADE = 32
+ROUNDING_NOISE = 1.0
+
 
 def overflow_lfm():
     """LFM bank with tiny up bins and down bins at full scale (a few bins clip at the axes)."""
     return Waveform(LFM, 220, 0.4, up_gain=OVERFLOW_UP_GAIN, down_magnitude=OVERFLOW_DOWN_MAGNITUDE)
 
 
+def rounding_signal(waveform, offset, amplitude, crest, rng):
+    """Tone near the centre bin plus a tone 2 bins above it at 1% amplitude, faded in over 32 samples.
+
+    Against a tone every lag has the same correlation magnitude, so the peak
+    lists are decided by the last bits of the arithmetic. The second tone adds
+    a ripple with a period of 256 lags, and we turn its phase so that the crest
+    of the up sweep lies at the given lag. Both sweeps pass the centre bin at
+    the same time, so the down crest is close and the lists pair.
+    """
+    frequency = waveform.centre_bin() + offset
+    period = model.POINTS // ROUNDING_RIPPLE_BINS
+
+    def tones(length, phase):
+        n = np.arange(length)
+        ripple = 2 * np.pi * (frequency + ROUNDING_RIPPLE_BINS) * n / model.POINTS + phase
+        return np.exp(2j * np.pi * frequency * n / model.POINTS) + ROUNDING_RIPPLE * np.exp(1j * ripple)
+
+    lags = np.correlate(tones(2 * model.POINTS, 0.0), waveform.up, "valid")
+    natural = int(np.argmax(np.abs(lags[:period])))
+    phase = 2 * np.pi * (natural - crest) / period
+
+    signal = BeamSignal(3)
+    fade = np.ones(len(signal.samples))
+    fade[:ROUNDING_FADE] = 0.5 * (1.0 - np.cos(np.pi * np.arange(ROUNDING_FADE) / ROUNDING_FADE))
+    signal.samples += amplitude * FULL_SCALE * fade * tones(len(signal.samples), phase)
+    signal.noise(rng, ROUNDING_NOISE / FULL_SCALE)
+    return signal
+
+
 def case_overflow():
-    """Full-scale opposite halves on beam 0; on beam 1 a tone on the largest down bin, in phase with it."""
+    """Full-scale opposite halves on beam 0, a tone on the largest down bin on beam 1, then the rounding blocks."""
     rng = np.random.default_rng(108)
-    hfm, _ = standard_waveforms()
+    hfm, standard_lfm = standard_waveforms()
     lfm = overflow_lfm()
 
     negative = [model.pack_sample(-32768, -32768)] * model.BLOCK_BEATS
@@ -360,7 +404,7 @@ def case_overflow():
     hazard = BeamSignal(2)
     hazard.samples += OVERFLOW_TONE * FULL_SCALE * np.exp(
         1j * (2 * np.pi * tone_bin * time / model.POINTS + np.angle(down_bins[tone_bin])))
-    hazard.place(100, lfm.down, 0.3)
+    hazard.place(30, lfm.down, 0.3)
     hazard.noise(rng, 0.001)
 
     full_scale_settings = settings(HFM, 0.3 * 0.1 ** 2 * hfm.peak_level(), 15, 77)
@@ -371,7 +415,18 @@ def case_overflow():
     records += full_block(full_scale_settings, 0, negative)
     records += full_block(hazard_settings, 1, hazard.block_words(0))
     records += full_block(hazard_settings, 1, hazard.block_words(1))
-    return image_words(hfm, lfm), records
+
+    # The rounding blocks use the normal LFM bank (image 1). HFM blocks go
+    # first so that the bench can reload the LFM bank while they run.
+    waveforms = {}
+    signals = {}
+    for beam, waveform, offset, amplitude, crest in ROUNDING_BEAMS:
+        waveforms[beam] = waveform
+        signals[beam] = rounding_signal((hfm, standard_lfm)[waveform], offset, amplitude, crest, rng)
+    for beam, block in ROUNDING_ORDER:
+        block_settings = settings(waveforms[beam], 0, 15, ROUNDING_SCALES[beam], image=1)
+        records += full_block(block_settings, beam, signals[beam].block_words(block))
+    return image_words(hfm, lfm) + image_words(hfm, standard_lfm), records
 
 
 def case_framing():

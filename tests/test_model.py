@@ -355,6 +355,12 @@ def test_threshold_case_decisions():
     exponents = [r.result.up.exponent for r in second]
     assert exponents[0] != exponents[1] and exponents[2] != exponents[3] and exponents[0] != exponents[2]
 
+    # With the strong echo at gain 2 both lists are full, and the weak echo
+    # must still win a place against the strong echo's sidelobes.
+    crowded = second[3].result
+    assert len(crowded.up_peaks) == len(crowded.down_peaks) == model.PEAK_DEPTH
+    assert weak[0] in [lag for lag, _ in crowded.up_peaks] and weak[1] in [lag for lag, _ in crowded.down_peaks]
+
 
 def test_overflow_case_reaches_the_hazards():
     _, _, reports = gen_cases.build_case("overflow")
@@ -368,6 +374,14 @@ def test_overflow_case_reaches_the_hazards():
     assert down_peak >= 15000 and up_peak <= 4
     assert hazard.up.shifts == [0] * 9 and hazard.down.shifts[0] == 1
     assert hazard.down.exponent > hazard.up.exponent
+
+    # The up list holds the first four of many equal magnitudes, and the
+    # report depends on which four they are.
+    tied = {m for _, m in hazard.up_peaks}
+    assert len(hazard.up_peaks) == model.PEAK_DEPTH and len(tied) == 1
+    later_ties = [n for n, m in model.candidates(model.magnitudes(hazard.up.lags), hazard.up.exponent, 0, 0) if m in tied]
+    assert later_ties[:model.PEAK_DEPTH] == [lag for lag, _ in hazard.up_peaks] and len(later_ties) > model.PEAK_DEPTH
+    assert not model.decode_word(hazard.words[0])["empty"]
 
 
 def test_replica_switch_uses_the_reloaded_image():
@@ -391,3 +405,168 @@ def test_framing_case_discards():
     assert sum(isinstance(r, model.Header) for r in records) == 10
     assert len(reports) == 7
     assert [r.beam for r in reports] == [2, 3, 4, 2, 3, 4, 2]
+
+
+# Rounding blocks of the overflow case
+
+HAZARD_BLOCKS = 5
+
+
+def overflow_run():
+    """Reports of the committed overflow case, recomputed with whatever the model holds now."""
+    return [r.words for r in model.run_case(CASES / "overflow")]
+
+
+def changed_blocks(words):
+    expected = model.decode_expected(model.read_hex(CASES / "overflow" / "expected.hex"))
+    assert len(words) == len(expected)
+    return [index for index, (want, got) in enumerate(zip(expected, words)) if want != got]
+
+
+def test_rounding_blocks_are_flat_and_pair():
+    _, _, reports = gen_cases.build_case("overflow")
+    rounding = reports[HAZARD_BLOCKS:]
+    assert 6 <= len(rounding) <= 10
+    assert {r.settings.waveform for r in rounding} == {gen_cases.HFM, gen_cases.LFM}
+    assert len({r.beam for r in rounding}) >= 4
+    history = [block > 0 for _, block in gen_cases.ROUNDING_ORDER]
+    assert any(history) and not all(history)
+    for report in rounding:
+        assert report.settings.thr_mantissa == 0 and report.settings.window == 15
+        result = report.result
+        for peaks in (result.up_peaks, result.down_peaks):
+            assert len(peaks) == model.PEAK_DEPTH
+        assert sum(not model.decode_word(w)["empty"] for w in report.words) >= 1
+
+    # With history every lag sees the whole tone, so the lists lie within 1%.
+    for report, with_history in zip(rounding, history):
+        if with_history:
+            for peaks in (report.result.up_peaks, report.result.down_peaks):
+                assert peaks[-1][1] > 0.99 * peaks[0][1]
+
+
+def rshift_ties_to_odd(x, n):
+    if n == 0:
+        return x
+    floor = x >> n
+    rest = x - (floor << n)
+    half = 1 << (n - 1)
+    if isinstance(x, np.ndarray):
+        return floor + ((rest > half) | ((rest == half) & ((floor & 1) == 0))).astype(np.int64)
+    return floor + 1 if rest > half or (rest == half and not floor & 1) else floor
+
+
+def value_off_by_one(stage, index, sweep=None):
+    """check_range hook that moves one result of one pass a step towards zero (away from it when 0)."""
+    original = model.check_range
+    sweeps_started = [0]
+
+    def hook(name, *arrays):
+        if name == "up products":
+            sweeps_started[0] = 0
+        elif name == "inverse pass 0":
+            sweeps_started[0] += 1
+        current = ("up", "down")[sweeps_started[0] - 1] if name.startswith("inverse") else None
+        if name == stage and sweep == current:
+            values = arrays[0]
+            values[index] += -1 if values[index] > 0 else 1
+        return original(name, *arrays)
+    return "check_range", hook
+
+
+def old_sample_bit(n, bit):
+    original = model.forward_transform
+
+    def hook(old, new):
+        re = np.array(old[0], dtype=np.int64)
+        im = np.array(old[1], dtype=np.int64)
+        if re.any() or im.any():
+            re[n] = model.to_signed16(int(re[n]) ^ (1 << bit))
+        return original((re, im), new)
+    return "forward_transform", hook
+
+
+def list_slot_bit(slot, bit=13):
+    """The entry in one list slot is compared with its magnitude bit flipped."""
+    def hook(peaks, lag, magnitude, depth):
+        position = 0
+        while position < len(peaks) and peaks[position][1] ^ ((1 << bit) if position == slot else 0) >= magnitude:
+            position += 1
+        if position < depth:
+            peaks.insert(position, (lag, magnitude))
+            del peaks[depth:]
+    return "insert_peak", hook
+
+
+def squarer_row(bit):
+    """yr squared with one partial-product row of the multiplier inverted."""
+    def hook(lags):
+        re, im = lags
+        return re * (re ^ (1 << bit)) + im * im
+    return "magnitudes", hook
+
+
+ARITHMETIC_FAULTS = {
+    "rounding ties to odd": lambda: ("rshift", rshift_ties_to_odd),
+    "forward pass 0 value 300": lambda: value_off_by_one("forward pass 0", 300),
+    "forward pass 4 value 32": lambda: value_off_by_one("forward pass 4", 32),
+    "forward pass 8 value 40": lambda: value_off_by_one("forward pass 8", 40),
+    "up product 300": lambda: value_off_by_one("up products", 300),
+    "down product 300": lambda: value_off_by_one("down products", 300),
+    "up sweep pass 0 value 40": lambda: value_off_by_one("inverse pass 0", 40, "up"),
+    "down sweep pass 0 value 40": lambda: value_off_by_one("inverse pass 0", 40, "down"),
+    "old sample 100 bit 0": lambda: old_sample_bit(100, 0),
+    "old sample 100 bit 15": lambda: old_sample_bit(100, 15),
+    "list slot 0 bit 13": lambda: list_slot_bit(0),
+    "list slot 1 bit 13": lambda: list_slot_bit(1),
+    "list slot 2 bit 13": lambda: list_slot_bit(2),
+    "list slot 3 bit 13": lambda: list_slot_bit(3),
+    "squarer row 0": lambda: squarer_row(0),
+}
+
+
+@pytest.mark.parametrize("fault", list(ARITHMETIC_FAULTS))
+def test_rounding_blocks_see_arithmetic_faults(fault, monkeypatch):
+    assert changed_blocks(overflow_run()) == []
+    monkeypatch.setattr(model, *ARITHMETIC_FAULTS[fault]())
+    changed = changed_blocks(overflow_run())
+    assert [index for index in changed if index >= HAZARD_BLOCKS], f"{fault}: no rounding block changed"
+
+
+# A one-LSB error in a single value of a late sweep pass reaches only a few
+# lags and changes their magnitudes by about 10,000, less than the gaps in the
+# lists, so the case does not see it.
+LATE_SWEEP_FAULTS = {
+    "up sweep pass 8 value 230": lambda: value_off_by_one("inverse pass 8", 230, "up"),
+    "down sweep pass 4 value 40": lambda: value_off_by_one("inverse pass 4", 40, "down"),
+}
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason="single late-sweep values are not seen by the overflow case")
+@pytest.mark.parametrize("fault", list(LATE_SWEEP_FAULTS))
+def test_rounding_blocks_see_late_sweep_faults(fault, monkeypatch):
+    monkeypatch.setattr(model, *LATE_SWEEP_FAULTS[fault]())
+    assert [index for index in changed_blocks(overflow_run()) if index >= HAZARD_BLOCKS], f"{fault}: no block changed"
+
+
+@pytest.mark.parametrize("fault", ["rounding ties to odd", "forward pass 0 value 300", "old sample 100 bit 0",
+                                   "list slot 0 bit 13"])
+def test_hazard_blocks_alone_miss_arithmetic_faults(fault, monkeypatch):
+    """The same faults leave the five hazard blocks unchanged, so the rounding blocks are what finds them."""
+    monkeypatch.setattr(model, *ARITHMETIC_FAULTS[fault]())
+    assert [index for index in changed_blocks(overflow_run()) if index < HAZARD_BLOCKS] == []
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason="the hazard block's report does not depend on the first down shift")
+def test_overflow_sees_wrong_first_down_shift(monkeypatch):
+    original = model.inverse_sweep
+    sweeps = [0]
+
+    def down_shift_zero(products, product_exponent, product_class):
+        sweeps[0] += 1
+        if sweeps[0] % 2 == 0:
+            product_class = 0
+        return original(products, product_exponent, product_class)
+
+    monkeypatch.setattr(model, "inverse_sweep", down_shift_zero)
+    assert HAZARD_BLOCKS - 1 in changed_blocks(overflow_run())
