@@ -61,18 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=throughput",
-      "+test=quarter",
-      "+test=idle",
-      "+test=stalls +seed=5",
-      "+test=edges +seed=2",
-      "+test=threshold +seed=3",
-      "+test=replica_switch",
-      "+test=overflow",
-      "+test=framing +seed=4",
-      "+test=core_reset +seed=6",
-      "+test=cpu_reset +seed=7"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=throughput +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=quarter +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=idle +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=stalls +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=edges +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=threshold +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=replica_switch +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=overflow +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=framing +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=cpu_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,9 +41,9 @@ module candytuft_mf_tb;
 
   // Ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        cpu_clk = 1'b0;
-  logic        cpu_rst_n = 1'b0;
+  logic        cpu_rst_n = 1'b1;
   logic [31:0] s_axis_tdata = '0;
   logic [2:0]  s_axis_tuser = '0;
   logic        s_axis_tlast = 1'b0;
@@ -152,10 +152,12 @@ module candytuft_mf_tb;
   bit          bank_reload_running [2] = '{1'b0, 1'b0};
 
   // Core reset bookkeeping
-  logic   core_sync1 = 1'b0;
-  logic   core_sync2 = 1'b0;
-  logic   cpu_sync1 = 1'b0;
-  logic   cpu_sync2 = 1'b0;
+  // Two-stage models of the reset synchronizers. They start high, so a
+  // domain counts as in reset only after its reset was seen low on two edges.
+  logic   core_sync1 = 1'b1;
+  logic   core_sync2 = 1'b1;
+  logic   cpu_sync1 = 1'b1;
+  logic   cpu_sync2 = 1'b1;
   bit     core_was_in_reset = 1'b1;
   int     resync_block = 0;
   int     core_resets_issued = 0;
@@ -186,6 +188,8 @@ module candytuft_mf_tb;
   bit     ack_previous = 1'b0;
   int     cpu_low_edges = 0;
   int     request_cycles = 0;
+  int     acks_in_request = 0;
+  int     held_accesses = 0;
   bit     port_busy = 1'b0;
   int     access_cpu_cycles = 0;
   longint access_clk_cycles = 0;
@@ -199,6 +203,11 @@ module candytuft_mf_tb;
   int     refusals_seen = 0;
   longint long_stall_start = -1;
   bit     long_stall_checked = 1'b0;
+  int     pause_beat = -1;
+  bit     input_paused = 1'b0;
+  int     entry_checks_done = 0;
+  int     injected_discards = 0;
+  bit     injected_unchecked = 1'b0;
 
   //--------------------------------------------------------------------
   // Failure reporting
@@ -490,49 +499,48 @@ module candytuft_mf_tb;
 
   // Core domain: reset model, input framing, output checks. Inputs are
   // driven on falling edges, because a Verilator process resumed on a rising
-  // edge already sees flops written on that edge.
+  // edge already sees flops written on that edge. The reset checks run from
+  // time 0, including the first reset after a random start.
   always @(posedge clk) begin
     bit in_reset;
     in_reset = !core_sync2;
 
-    if (checks_armed) begin
-      if (in_reset) begin
-        if (s_axis_tready) fail("s_axis_tready high while the core is in reset");
-        if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
-        if (!core_was_in_reset) begin
-          report_index = resync_block;
-          processed_seen = resync_block;
-          beat_in_report = 0;
-          input_block_beats = 0;
-          input_dropping = 1'b0;
-        end
-        output_stalled = 1'b0;
-      end else begin
-        if (enable_known_zero && s_axis_tready) begin
-          fail("s_axis_tready high while CONTROL.ENABLE is 0");
-        end
-        if (!s_axis_tvalid) tvalid_low_cycles++;
-        if (s_axis_tvalid && s_axis_tready) begin
-          accept_input_beat();
-        end
-        if (output_stalled) begin
-          if (!m_axis_tvalid) begin
-            fail("m_axis_tvalid fell before the beat was taken");
-          end else if (m_axis_tdata != stalled_data || m_axis_tlast != stalled_last) begin
-            fail($sformatf("m_axis beat changed while stalled: %h/%0b then %h/%0b",
-                           stalled_data, stalled_last, m_axis_tdata, m_axis_tlast));
-          end
-        end
-        if (m_axis_tvalid && report_index >= processed_seen) begin
-          fail($sformatf("m_axis_tvalid for report %0d before that block was accepted", report_index));
-        end
-        if (m_axis_tvalid && m_axis_tready) begin
-          check_output_beat();
-        end
-        output_stalled = m_axis_tvalid && !m_axis_tready;
-        stalled_data = m_axis_tdata;
-        stalled_last = m_axis_tlast;
+    if (in_reset) begin
+      if (s_axis_tready) fail("s_axis_tready high while the core is in reset");
+      if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
+      if (checks_armed && !core_was_in_reset) begin
+        report_index = resync_block;
+        processed_seen = resync_block;
+        beat_in_report = 0;
+        input_block_beats = 0;
+        input_dropping = 1'b0;
       end
+      output_stalled = 1'b0;
+    end else if (checks_armed) begin
+      if (enable_known_zero && s_axis_tready) begin
+        fail("s_axis_tready high while CONTROL.ENABLE is 0");
+      end
+      if (!s_axis_tvalid) tvalid_low_cycles++;
+      if (s_axis_tvalid && s_axis_tready) begin
+        accept_input_beat();
+      end
+      if (output_stalled) begin
+        if (!m_axis_tvalid) begin
+          fail("m_axis_tvalid fell before the beat was taken");
+        end else if (m_axis_tdata != stalled_data || m_axis_tlast != stalled_last) begin
+          fail($sformatf("m_axis beat changed while stalled: %h/%0b then %h/%0b",
+                         stalled_data, stalled_last, m_axis_tdata, m_axis_tlast));
+        end
+      end
+      if (m_axis_tvalid && report_index >= processed_seen) begin
+        fail($sformatf("m_axis_tvalid for report %0d before that block was accepted", report_index));
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        check_output_beat();
+      end
+      output_stalled = m_axis_tvalid && !m_axis_tready;
+      stalled_data = m_axis_tdata;
+      stalled_last = m_axis_tlast;
     end
 
     core_was_in_reset = in_reset;
@@ -615,10 +623,14 @@ module candytuft_mf_tb;
   always @(posedge cpu_clk) begin
     bit in_reset;
     in_reset = !cpu_sync2;
+    if (reg_ack && in_reset) fail("reg_ack while the register port is in reset");
     if (cpu_checks_armed) begin
       if (reg_ack) begin
-        if (in_reset) fail("reg_ack while the register port is in reset");
         if (!reg_req && !(cpu_rst_n == 1'b0 && cpu_low_edges < 2)) fail("reg_ack without a request");
+        // A request held on after its acknowledge is still the same access
+        if (reg_req && acks_in_request > 0) begin
+          fail($sformatf("second reg_ack for one request, %0d cycles after it rose", request_cycles));
+        end
         if (ack_previous) fail("reg_ack high for more than one cpu_clk cycle");
         if (reg_req && request_cycles < 2) begin
           fail($sformatf("reg_ack %0d cycle(s) after the request, too early for the crossing",
@@ -628,6 +640,7 @@ module candytuft_mf_tb;
       end
     end
     request_cycles = reg_req ? request_cycles + 1 : 0;
+    acks_in_request = reg_req ? acks_in_request + int'(reg_ack) : 0;
     cpu_low_edges = cpu_rst_n ? 0 : cpu_low_edges + 1;
     ack_previous = reg_ack;
     cpu_sync2 = cpu_sync1;
@@ -647,9 +660,11 @@ module candytuft_mf_tb;
   endtask
 
   // Caller holds the port. With raise_now the request goes up at once,
-  // otherwise at the next falling edge of cpu_clk.
+  // otherwise at the next falling edge of cpu_clk. With hold, the request
+  // stays up that many cycles longer than it must after the acknowledge.
   task automatic port_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             output logic [31:0] read_data, input bit raise_now = 1'b0);
+                             output logic [31:0] read_data, input bit raise_now = 1'b0,
+                             input int hold = 0);
     longint start_cycle;
     int waited;
 
@@ -680,6 +695,10 @@ module candytuft_mf_tb;
 
     // req falls in the cycle after the acknowledge
     @(negedge cpu_clk);
+    if (hold > 0) begin
+      held_accesses++;
+      repeat (hold) @(negedge cpu_clk);
+    end
     reg_req = 1'b0;
     reg_we = 1'b0;
   endtask
@@ -712,6 +731,11 @@ module candytuft_mf_tb;
     port_release();
   endtask
 
+  // Random extra cycles of reg_req after the acknowledge, up to 12
+  function automatic int random_hold();
+    return 2 + random_below(11);
+  endfunction
+
   task automatic expect_value(input string what, input logic [31:0] actual,
                               input logic [31:0] expected, input logic [31:0] mask = '1);
     if ((actual & mask) != (expected & mask)) begin
@@ -743,8 +767,17 @@ module candytuft_mf_tb;
   // Resets
 
   task automatic core_reset_pulse(input int resync);
+    bit stalled;
+    logic [63:0] data;
+    logic last;
+    stalled = m_axis_tvalid && !m_axis_tready;
+    data = m_axis_tdata;
+    last = m_axis_tlast;
     resync_block = resync;
     core_resets_issued++;
+    fork
+      core_reset_entry_check(stalled, data, last);
+    join_none
     rst_n = 1'b0;
     #(4.0 * clk_period);
     rst_n = 1'b1;
@@ -757,6 +790,29 @@ module candytuft_mf_tb;
     refused_expected = 1'b0;
     enable_known_zero = 1'b1;
     discards_cleared = discards_seen;
+  endtask
+
+  // The core is in reset from the second rising edge of clk after rst_n
+  // falls. A stalled beat must survive the first edge, and both stream
+  // outputs must be low in the cycle after the second. Sampled on falling
+  // edges, where the edge order of Verilator does not matter.
+  task automatic core_reset_entry_check(input bit stalled, input logic [63:0] data, input logic last);
+    bit ready_at_first_edge;
+    @(posedge clk);
+    ready_at_first_edge = m_axis_tready;
+    @(negedge clk);
+    if (stalled && !ready_at_first_edge) begin
+      entry_checks_done++;
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== data || m_axis_tlast !== last) begin
+        fail($sformatf("stalled m_axis beat %h/%0b changed to %h/%0b valid %0b before the core was in reset",
+                       data, last, m_axis_tdata, m_axis_tlast, m_axis_tvalid));
+      end
+    end
+    @(negedge clk);
+    if (rst_n == 1'b0) begin
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low after the second edge of a core reset");
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready not low after the second edge of a core reset");
+    end
   endtask
 
   task automatic cpu_reset_pulse();
@@ -776,10 +832,16 @@ module candytuft_mf_tb;
     while (!(cpu_rst_n && cpu_sync2)) @(negedge cpu_clk);
   endtask
 
+  // Both resets start high and fall only after a few clock cycles. With
+  // random initial values a synchronized reset can already be low at time 0,
+  // and then a flop on a gated clock would see neither a reset edge nor a
+  // clock edge while the reset is low, so it would keep its random value.
   task automatic initial_reset();
-    if (random_start) begin
-      rst_n = 1'b1;
-      cpu_rst_n = 1'b1;
+    rst_n = 1'b1;
+    cpu_rst_n = 1'b1;
+    if (!random_start) begin
+      repeat (3) @(negedge cpu_clk);
+    end else begin
       repeat (40) begin
         @(negedge clk);
         s_axis_tdata = random_next();
@@ -792,8 +854,8 @@ module candytuft_mf_tb;
         reg_addr = random_next();
         reg_wdata = random_next();
       end
-      #(0.3 * clk_period);
     end
+    #(0.3 * clk_period);
     rst_n = 1'b0;
     cpu_rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -801,6 +863,12 @@ module candytuft_mf_tb;
     m_axis_tready = 1'b1;
     reg_req = 1'b0;
     reg_we = 1'b0;
+
+    // The RTL assertions are disabled by the synchronized resets, which hold
+    // random values until both resets have been low for their minimum length.
+    repeat (4) @(posedge cpu_clk);
+    repeat (4) @(posedge clk);
+    $asserton;
     #(6.0 * CPU_PERIOD);
     rst_n = 1'b1;
     #(0.37 * CPU_PERIOD);
@@ -823,8 +891,8 @@ module candytuft_mf_tb;
     for (int bin = 0; bin < 512; bin++) begin
       word = image_word(image, bank, bin);
       port_acquire();
-      port_access(1'b1, REPLICA_DATA_LO, word[31:0], unused);
-      port_access(1'b1, REPLICA_DATA_HI, word[63:32], unused);
+      port_access(1'b1, REPLICA_DATA_LO, word[31:0], unused, 1'b0, bin % 64 == 39 ? random_hold() : 0);
+      port_access(1'b1, REPLICA_DATA_HI, word[63:32], unused, 1'b0, bin % 64 == 7 ? random_hold() : 0);
       port_release();
       bank_shadow[bank][bin] = word;
     end
@@ -857,7 +925,7 @@ module candytuft_mf_tb;
       bin = (first + i) % 512;
       port_acquire();
       port_access(1'b0, REPLICA_DATA_LO, '0, low);
-      port_access(1'b0, REPLICA_DATA_HI, '0, high);
+      port_access(1'b0, REPLICA_DATA_HI, '0, high, 1'b0, i % 8 == 3 ? random_hold() : 0);
       port_release();
       if ({high, low} != bank_shadow[bank][bin]) begin
         mismatches++;
@@ -870,6 +938,37 @@ module candytuft_mf_tb;
     reg_expect(REPLICA_ADDR, (32'(bank) << 9) | 32'((first + count) % 512), '1, what);
   endtask
 
+  // Requests held past their acknowledge are performed once: each replica
+  // high-half access moves BIN by exactly one.
+  task automatic held_request_check(input int bank);
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] address;
+    int bin;
+    bin = 100 + random_below(300);
+    word = bank_shadow[bank][bin];
+    address = (32'(bank) << 9) | 32'(bin);
+    port_acquire();
+    port_access(1'b1, REPLICA_ADDR, address, unused, 1'b0, random_hold());
+    port_access(1'b0, REPLICA_DATA_LO, '0, low, 1'b0, random_hold());
+    port_access(1'b0, REPLICA_DATA_HI, '0, high, 1'b0, 12);
+    port_access(1'b0, REPLICA_ADDR, '0, value, 1'b0, random_hold());
+    expect_value("replica low half read with a held request", low, word[31:0]);
+    expect_value("replica high half read with a held request", high, word[63:32]);
+    expect_value("REPLICA_ADDR after a held REPLICA_DATA_HI read", value, address + 1);
+    port_access(1'b1, REPLICA_ADDR, address, unused);
+    port_access(1'b1, REPLICA_DATA_LO, word[31:0], unused, 1'b0, random_hold());
+    port_access(1'b1, REPLICA_DATA_HI, word[63:32], unused, 1'b0, 12);
+    port_access(1'b0, REPLICA_ADDR, '0, value, 1'b0, random_hold());
+    expect_value("REPLICA_ADDR after a held REPLICA_DATA_HI write", value, address + 1);
+    port_access(1'b0, STATUS, '0, value, 1'b0, random_hold());
+    expect_value("STATUS after held requests", value, status_expected());
+    port_release();
+  endtask
+
   //--------------------------------------------------------------------
   // Register file
 
@@ -879,7 +978,14 @@ module candytuft_mf_tb;
     patterns[0] = 32'hFFFF_FFFF;
     patterns[1] = 32'h5A3C_96E1;
     for (int p = 0; p < 2; p++) begin
-      reg_write(CONTROL, patterns[p] ^ 32'h1);
+      if (p == 1) begin
+        logic [31:0] unused;
+        port_acquire();
+        port_access(1'b1, CONTROL, patterns[p] ^ 32'h1, unused, 1'b0, random_hold());
+        port_release();
+      end else begin
+        reg_write(CONTROL, patterns[p] ^ 32'h1);
+      end
       reg_write(THRESHOLD, patterns[p]);
       reg_write(PAIR_WINDOW, patterns[p] ^ 32'h6);
       reg_write(DOPPLER_SCALE, patterns[p] ^ 32'h0000_8421);
@@ -1122,6 +1228,10 @@ module candytuft_mf_tb;
   task automatic send_group(input int group);
     longint accepted_cycle;
     for (int beat = 0; beat < group_beats[group]; beat++) begin
+      if (beat == pause_beat) begin
+        input_paused = 1'b1;
+        wait (!input_paused);
+      end
       send_beat(stream_words[group_first_record[group] + beat], accepted_cycle);
       if (beat == 0) begin
         group_first_cycle[group] = accepted_cycle;
@@ -1176,19 +1286,85 @@ module candytuft_mf_tb;
         if (group_idle_before[group] > 0) idle_input(group_idle_before[group]);
       end
 
+      if (test_name == "framing") inject_discards(group);
+
       if (reset_follows && mid_traffic_reset) begin
         mid_traffic_group(group);
       end else begin
         send_group(group);
       end
 
-      if (group_discards[group] > 0) begin
+      if (group_discards[group] > 0 || injected_unchecked) begin
         framing_check();
         @(negedge clk);
       end
     end
     s_axis_tvalid = 1'b0;
     stream_done = 1'b1;
+  endtask
+
+  // Discarded blocks of our own, sent ahead of a case block. Each goes to a
+  // beam whose next block in the case has no history anyway, or to a beam
+  // the case does not use, so the expected reports stay as they are. The
+  // beats carry the loud data of the case's first discarded block.
+  task automatic send_bad_block(input int beam, input int beats);
+    longint accepted_cycle;
+    int source;
+    logic [63:0] record;
+    source = 0;
+    for (int group = 0; group < group_count; group++) begin
+      if (group_discards[group] > 0) begin
+        source = group;
+        break;
+      end
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      record = stream_words[group_first_record[source] + beat % group_beats[source]];
+      record[35] = (beat == beats - 1);
+      record[34:32] = (beat == 0) ? 3'(beam) : 3'(random_next());
+      send_beat(record, accepted_cycle);
+    end
+    injected_discards++;
+    injected_unchecked = 1'b1;
+  endtask
+
+  task automatic wait_pipeline_empty();
+    s_axis_tvalid = 1'b0;
+    wait (report_index == processed_seen);
+    repeat (200) @(negedge clk);
+  endtask
+
+  // With the case's own, TLAST comes on beats 1, 2, 100 and 255, or beat 256
+  // has none and 1, 4 or 600 beats follow. Before blocks 1 and 8 the forward
+  // engine still holds an earlier block, before 2 and 9 it is idle.
+  task automatic inject_discards(input int group);
+    case (group)
+      1: begin
+        send_bad_block(3, 2);
+        send_bad_block(2, 255);
+      end
+      2: begin
+        wait_pipeline_empty();
+        send_bad_block(6, 257);
+      end
+      4: begin
+        send_bad_block(4, 856);
+      end
+      6: begin
+        send_bad_block(7, 255);
+        send_bad_block(2, 1);
+      end
+      8: begin
+        send_bad_block(4, 2);
+        send_bad_block(1, 257);
+      end
+      9: begin
+        wait_pipeline_empty();
+        send_bad_block(3, 2);
+        send_bad_block(5, 1);
+      end
+      default: ;
+    endcase
   endtask
 
   // A core-reset record: every earlier report is out first
@@ -1205,38 +1381,49 @@ module candytuft_mf_tb;
   endtask
 
   // The block before a core-reset record is cut by the reset while the block
-  // before it is still in flight. Its reports are lost, and the beats left
-  // after the reset form a short block that is discarded.
+  // before it is still in flight. We stop its beats part of the way in and
+  // stall m_axis, so the reset falls while the earlier block's first beat is
+  // waiting at the output. Both reports are lost, and the beats left after
+  // the reset form a short block that is discarded.
   task automatic mid_traffic_group(input int group);
-    longint reset_cycle;
     bit reset_done;
     int resync;
+    longint origin;
     reset_done = 1'b0;
     resync = group_blocks_before[group + 1];
-    if (group > 0 && group_blocks_before[group] > 0) begin
-      reset_cycle = block_tlast_cycle[group_blocks_before[group] - 1] + 4000 + random_below(1000);
-    end else begin
-      reset_cycle = -1;
+    if (group == 0 || group_blocks_before[group] == 0) begin
+      fatal("the mid-traffic reset needs a processed block before the cut one");
     end
+    pause_beat = 20 + random_below(200);
+    m_axis_tready = 1'b0;
     fork
       send_group(group);
       begin
-        wait (groups_started > group);
-        if (reset_cycle < 0) reset_cycle = group_first_cycle[group] + 120;
-        while (cycle_count < reset_cycle) @(negedge clk);
-        if (!group_complete[group]) begin
-          port_acquire();
-          #(0.3 * clk_period);
-          $display("core reset in mid-traffic at cycle %0d, %0d report(s) out", cycle_count, report_index);
-          core_reset_pulse(resync);
-          check_reset_values("after a mid-traffic core reset");
-          port_release();
-          resets_done++;
-          reset_done = 1'b1;
+        wait (input_paused);
+        origin = block_tlast_cycle[group_blocks_before[group] - 1];
+        while (m_axis_tvalid !== 1'b1) begin
+          @(negedge clk);
+          if (cycle_count - origin > LATENCY_LIMIT + 1000) begin
+            fatal("no report came out to be cut by the mid-traffic reset");
+          end
         end
+        repeat (3 + random_below(6)) @(negedge clk);
+        port_acquire();
+        #(0.3 * clk_period);
+        $display("core reset in mid-traffic at cycle %0d, report %0d stalled at the output, %0d beats of the next block sent",
+                 cycle_count, report_index, pause_beat);
+        core_reset_pulse(resync);
+        m_axis_tready = 1'b1;
+        check_reset_values("after a mid-traffic core reset");
+        port_release();
+        resets_done++;
+        reset_done = 1'b1;
+        pause_beat = -1;
+        input_paused = 1'b0;
       end
     join
     if (!reset_done) fatal("the block before the core reset was taken whole before the reset");
+    if (entry_checks_done == 0) fail("the mid-traffic reset did not meet a stalled m_axis beat");
     framing_check();
     @(negedge clk);
   endtask
@@ -1261,6 +1448,7 @@ module candytuft_mf_tb;
     reg_expect(STATUS, STATUS_FRAMING, STATUS_FRAMING, "after writing 0 to FRAMING");
     reg_write(STATUS, STATUS_FRAMING);
     discards_cleared = discards_seen;
+    injected_unchecked = 1'b0;
     reg_expect(STATUS, '0, STATUS_FRAMING, "after W1C of FRAMING");
   endtask
 
@@ -1580,6 +1768,40 @@ module candytuft_mf_tb;
     $display("register-port reset trials: %0d, offsets 0 to %0d covered while a read was stalled", trial, target - 1);
   endtask
 
+  // A register-port reset at every cycle of an ordinary THRESHOLD read, so
+  // that some resets fall just as the acknowledge is on its way. The port is
+  // in reset from the second edge, and reg_ack must be low from there on.
+  task automatic cpu_reset_sweep();
+    logic [31:0] value;
+    int offset;
+    int waited;
+    reg_write(THRESHOLD, 32'h0A5A_5A5A);
+    for (int trial = 0; trial < 2 * (normal_access_cpu_max + 4); trial++) begin
+      offset = trial / 2;
+      port_acquire();
+      @(negedge cpu_clk);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = THRESHOLD;
+      waited = 0;
+      while (waited < offset && reg_ack !== 1'b1) begin
+        @(negedge cpu_clk);
+        waited++;
+      end
+      if (reg_ack === 1'b1) begin
+        @(negedge cpu_clk);
+        reg_req = 1'b0;
+      end
+      #(real'(random_below(20)) * 1.0);
+      cpu_reset_pulse();
+      @(negedge cpu_clk);
+      port_access(1'b0, THRESHOLD, '0, value, 1'b1);
+      expect_value("THRESHOLD, first access after a port reset", value, shadow_threshold);
+      port_release();
+    end
+    reg_write(THRESHOLD, '0);
+  endtask
+
   // Both resets together while a replica read is in progress
   task automatic both_resets(input int bank);
     logic [31:0] value;
@@ -1629,6 +1851,11 @@ module candytuft_mf_tb;
 
   initial begin : main
     int first_bank;
+    $assertoff;
+    foreach (group_complete[i]) group_complete[i] = 1'b0;
+    foreach (group_first_cycle[i]) group_first_cycle[i] = 0;
+    foreach (block_tlast_cycle[i]) block_tlast_cycle[i] = 0;
+    foreach (bank_shadow[b, i]) bank_shadow[b][i] = '0;
     configure();
     load_case();
     initial_reset();
@@ -1656,9 +1883,13 @@ module candytuft_mf_tb;
       if (image < 0 && load_both_banks) image = 0;
       if (image >= 0) load_bank(bank, image);
     end
-    if (group_count > 0) compare_bank(group_waveform(0), 0, 8, "bank read back after the load");
+    if (group_count > 0) begin
+      compare_bank(group_waveform(0), 0, 8, "bank read back after the load");
+      held_request_check(group_waveform(0));
+    end
 
     if (test_name == "core_reset") core_reset_sequences();
+    if (test_name == "cpu_reset") cpu_reset_sweep();
 
     first_bank = group_count > 0 ? group_waveform(0) : 0;
     fork
@@ -1721,6 +1952,11 @@ module candytuft_mf_tb;
       if (fifo_checks_done < 2) fail("the FIFO depth could not be checked");
     end
     if (stall_mode && !long_stall_checked) fail("the long output stall did not run");
+    if (test_name == "framing") begin
+      $display("%0d discarded block(s) added to the case, %0d discarded in all", injected_discards, discards_seen);
+      if (injected_discards != 10) fail("not every added discarded block was sent");
+    end
+    if (held_accesses > 0) $display("%0d access(es) held past the acknowledge", held_accesses);
     if (test_name == "replica_switch") begin
       $display("replica writes refused %0d, longest replica read wait %0d cycles over %0d stalled read(s)",
                refusals_seen, replica_read_wait_max, stalled_replica_reads);
