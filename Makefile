@@ -6,9 +6,10 @@ SIGNOFF_CONFIG := signoff/candytuft_mf.toml
 .PHONY: test test-model test-scripts check-generated signoff-function signoff-early cases rom
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # CI: model, generated files, bench with mutants, flow to global placement
-test: test-model check-generated signoff-function flow-ci signoff-early check-floorplan
+test: test-model check-generated signoff-function flow-ci signoff-early check-floorplan check-power-sources
 
 test-model:
 	$(PYTHON) -m pytest -q tests

@@ -2,7 +2,8 @@
 //
 // The output register drives the pins. A word that arrives while the output
 // is stalled waits in the spare register, and in_ready is simply "spare
-// empty", so m_axis_tready reaches only register loads.
+// empty", so m_axis_tready reaches only register loads. TLAST is reset with
+// TVALID, because a control output must never be unknown after reset.
 module mf_output_slice (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,8 +39,12 @@ module mf_output_slice (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
       spare_valid   <= 1'b0;
     end else begin
+      if (output_load) begin
+        m_axis_tlast <= spare_valid ? spare_last : in_last;
+      end
       if (output_open) begin
         m_axis_tvalid <= spare_valid || in_accept;
         spare_valid   <= 1'b0;
@@ -60,10 +65,8 @@ module mf_output_slice (
   always_ff @(posedge output_clk) begin
     if (spare_valid) begin
       m_axis_tdata <= spare_data;
-      m_axis_tlast <= spare_last;
     end else begin
       m_axis_tdata <= in_data;
-      m_axis_tlast <= in_last;
     end
   end
 

@@ -1,4 +1,4 @@
-include = "signoff/candytuft_mf.limits.toml"
+include = ["signoff/candytuft_mf.limits.toml", "signoff/candytuft_mf.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,27 @@
+# Own checks for what the sign-off command does not cover
+SIGNOFF_OUT ?= build/signoff/candytuft_mf
+
+.PHONY: four-state scan-shift scan-shift-placed gds-layers grid-current power-sources check-power-sources
+
+four-state:
+	$(PYTHON) scripts/four_state_check.py
+
+# Chains are stitched at placement, and its log gives their lengths.
+scan-shift: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift_check.py --odb $< --chain-log $(FLOW_BUILD)/logs/3_place.log
+
+scan-shift-placed: $(FLOW_BUILD)/3_place.odb
+	$(PYTHON) scripts/scan_shift_check.py --odb $< --chain-log $(FLOW_BUILD)/logs/3_place.log --build build/scan_shift_placed
+
+gds-layers: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON) scripts/check_gds_layers.py $<
+
+# Reads the ir folder of a full sign-off run, so it runs after that run.
+grid-current: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/check_grid_current.py --ir $(SIGNOFF_OUT)/ir --odb $<
+
+power-sources: $(FLOW_BUILD)/2_2_pdn.odb
+	$(PYTHON) scripts/gen_power_sources.py --odb $<
+
+check-power-sources: $(FLOW_BUILD)/2_2_pdn.odb
+	$(PYTHON) scripts/gen_power_sources.py --odb $< --check
