@@ -18,7 +18,7 @@ check-generated:
 	$(PYTHON) scripts/gen_twiddle_rom.py --check
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 signoff-early: build/candytuft_mf/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/candytuft_mf/3_place.odb -j $(THREADS) --out build/signoff/early
