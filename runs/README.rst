@@ -38,3 +38,13 @@ uncertainty unless a record says otherwise.
      - not run
      - 0.647 after timing-driven growth
      - 36,083 synthesized
+   * - ``r03`` bench, mutants, coverage
+     - 4f1067a
+     - RTL function
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 26 of 30 mutants, 99.4% lines
