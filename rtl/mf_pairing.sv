@@ -157,6 +157,7 @@ module mf_pairing #(
   logic              match_last;
   logic [9:0]        match_sum;
   logic signed [4:0] match_difference;
+  logic signed [15:0] match_scale;
   logic              match_clk;
   logic              match_load;
 
@@ -181,9 +182,12 @@ module mf_pairing #(
     .gated_clk   (match_clk)
   );
 
+  // The scale is copied with each match, so that the Doppler multiplier's
+  // operands change only when a pair is found.
   always_ff @(posedge match_clk) begin
     match_sum        <= selected_sum;
     match_difference <= selected_difference;
+    match_scale      <= block_scale;
   end
 
   // pending word
@@ -209,7 +213,7 @@ module mf_pairing #(
   always_ff @(posedge pending_clk) begin
     pending_sum        <= match_sum;
     pending_difference <= match_difference;
-    pending_doppler    <= match_difference * block_scale;
+    pending_doppler    <= match_difference * match_scale;
     pending_edge       <= match_sum == 10'd14
                        || match_sum == 10'd15
                        || match_sum == 10'd528

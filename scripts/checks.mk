@@ -25,3 +25,20 @@ power-sources: $(FLOW_BUILD)/2_2_pdn.odb
 
 check-power-sources: $(FLOW_BUILD)/2_2_pdn.odb
 	$(PYTHON) scripts/gen_power_sources.py --odb $< --check
+FINAL_ODB ?= build/candytuft_mf/6_final.odb
+FINAL_SPEF ?=
+POWER_THREADS ?= 2
+
+.PHONY: power-checks power-ratio gated-flops multiplier-toggles
+
+power-checks: multiplier-toggles gated-flops power-ratio
+
+multiplier-toggles:
+	$(PYTHON) scripts/multiplier_toggles.py --out build/multiplier_toggles --threads $(POWER_THREADS)
+
+gated-flops:
+	$(PYTHON) scripts/gated_flops.py --odb $(FINAL_ODB) --log build/gated_flops/clock_sources.log
+
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py --odb $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
+	  --out build/power --threads $(POWER_THREADS)

@@ -65,7 +65,9 @@ def read_lines(path):
 
 
 def read_header(lines):
+    """Names of the top scope's variables, and every code in the dump."""
     names = {}
+    codes = set()
     scopes = []
     for number, line in lines:
         words = line.split()
@@ -73,7 +75,7 @@ def read_header(lines):
             continue
         keyword = words[0]
         if keyword == "$enddefinitions":
-            return names
+            return names, codes
         if keyword == "$scope":
             scopes.append(words[2])
         elif keyword == "$upscope":
@@ -81,6 +83,7 @@ def read_header(lines):
         elif keyword == "$var":
             if len(words) < 6 or words[-1] != "$end":
                 raise CheckError(f"line {number}: unreadable $var line: {line.strip()}")
+            codes.add(words[3])
             if len(scopes) == 1:
                 names[words[4]] = words[3]
         elif keyword in ("$version", "$date", "$comment", "$timescale"):
@@ -91,7 +94,7 @@ def read_header(lines):
     raise CheckError("the dump has no $enddefinitions")
 
 
-def time_steps(lines):
+def time_steps(lines, codes):
     time = None
     step = []
     for number, line in lines:
@@ -114,11 +117,11 @@ def time_steps(lines):
             continue
         if time is None:
             raise CheckError(f"line {number}: value change before the first time stamp")
-        if head in "01xzXZ" and len(text) > 1:
+        if head in "01xzXZ" and text[1:] in codes:
             step.append((text[1:], text[0]))
         elif head in "bB":
             parts = text.split()
-            if len(parts) != 2 or not re.fullmatch(r"[01xzXZ]+", parts[0][1:]):
+            if len(parts) != 2 or not re.fullmatch(r"[01xzXZ]+", parts[0][1:]) or parts[1] not in codes:
                 raise CheckError(f"line {number}: bad vector change: {text}")
             step.append((parts[1], parts[0][1:]))
         else:
@@ -131,7 +134,7 @@ def time_steps(lines):
 
 def count_toggles(vcd_path):
     lines = read_lines(vcd_path)
-    names = read_header(lines)
+    names, codes = read_header(lines)
 
     for required in ("clock", "core_reset_n"):
         if required not in names:
@@ -169,7 +172,7 @@ def count_toggles(vcd_path):
     counting = False
     cycle_valid = {}
 
-    for time, step in time_steps(lines):
+    for time, step in time_steps(lines, codes):
         changed = set()
         for code, value in step:
             if values.get(code) != value:

@@ -32,10 +32,10 @@ module multiplier_trace_tb;
 
   // Doppler product in pairing
   // The product is taken while the match register holds a found pair, so
-  // that is its valid operation. The scale is a per-block setting.
+  // that is its valid operation.
   wire        pairing_doppler__valid = bench.dut.u_pairing.match_step & bench.dut.u_pairing.match_found;
   wire [4:0]  pairing_doppler__match_difference = bench.dut.u_pairing.match_difference;
-  wire [15:0] pairing_doppler__block_scale = bench.dut.u_pairing.block_scale;
+  wire [15:0] pairing_doppler__match_scale = bench.dut.u_pairing.match_scale;
 
   initial begin
     string dump_file;
