@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/candytuft_mf.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # CI: model, generated files, bench with mutants, flow to global placement
 test: test-model check-generated signoff-function flow-ci signoff-early check-floorplan check-power-sources
@@ -28,3 +29,20 @@ cases:
 
 rom:
 	$(PYTHON) scripts/gen_twiddle_rom.py
+
+# Full sign-off from a clean checkout: layout to GDS, hand-off views, the
+# sign-off command, then the project's own checks. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/candytuft_mf
+OWN_CHECKS := four-state scan-shift gds-layers grid-current gated-flops multiplier-toggles power-ratio
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) --no-print-directory layout views THREADS=$(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks THREADS=$(THREADS) \
+	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
