@@ -1,5 +1,6 @@
 include = ["signoff/candytuft_mf.limits.toml", "signoff/candytuft_mf.sources.toml"]
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/candytuft_mf/1_synth.v"
@@ -52,5 +53,37 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.ack_level", "u_reg_core.busy_level", "u_reg_cpu.request_level"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cpu.held_addr", "u_reg_cpu.held_wdata", "u_reg_cpu.held_we"]
+reason = "held by the cpu_clk side from the request until the acknowledge, read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+to = ["u_reg_cpu.reg_rdata"]
+reason = "held by the clk side while the acknowledge level is high, captured only once the synchronized acknowledge is seen"
+
+# Resets, synchronized on both edges; scan_mode bypasses them only in test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["cpu_rst_n"]
+to = ["u_cpu_reset_sync.stage1"]
+modes = ["func"]
+reason = "register-port reset pin, asserted asynchronously"
+
 [power]
-workload = "test=workload"
+workload = "test=workload,verilator+rand+reset+2,verilator+seed+11"

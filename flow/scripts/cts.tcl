@@ -1,0 +1,572 @@
+# Clock tree stage
+
+source flow/scripts/common.tcl
+read_db $build_dir/3_place.odb
+read_constraints $func_sdc
+set_parasitics
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+proc is_register {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# clock gates beside their registers
+# Each gate moves to the centre of the registers it clocks, so that its own
+# branch starts where its registers are. The enable wire grows instead, and
+# it has most of a cycle.
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set loads [loads_of [[$inst findITerm GCLK] getNet]]
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    lassign [[$pin getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+}
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree builder would balance the macros with the registers. They are
+# hung on an earlier point of the tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in {A_CLK B_CLK}} {
+      dict lappend sram_clock_pins $inst $pin
+      $pin disconnect
+    }
+  }
+}
+
+# tree
+# Liberty allows a fanout of 8, on clock nets too, so leaves take 8 sinks.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sta_pin {pin} {
+  return [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+# fanout on the tree
+# Liberty's fanout limit of 8 holds on clock nets too, and the builder leaves
+# some branch roots with 16 loads. Their loads are split into groups of up to
+# 8 along x, each behind a buffer of its own, so that the branch stays even.
+proc tree_nets {net nets_name} {
+  upvar $nets_name nets
+  if {$net eq "NULL" || [dict exists $nets $net]} {
+    return
+  }
+  dict set nets $net 1
+  foreach pin [loads_of $net] {
+    set inst [$pin getInst]
+    if {[is_clock_gate $inst]} {
+      tree_nets [[$inst findITerm GCLK] getNet] nets
+    } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      tree_nets [[$inst findITerm X] getNet] nets
+    }
+  }
+}
+
+set nets {}
+foreach port {clk cpu_clk} {
+  tree_nets [[$block findBTerm $port] getNet] nets
+}
+set split_buffers 0
+foreach net [dict keys $nets] {
+  set loads [loads_of $net]
+  if {[llength $loads] <= 8 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set keyed [lmap pin $loads {list [lindex [[$pin getInst] getLocation] 0] $pin}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  for {set k 0} {$k < $groups} {incr k} {
+    set group [lrange $sorted [expr {$k * [llength $sorted] / $groups}] [expr {($k + 1) * [llength $sorted] / $groups - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $group])}]
+      set y [expr {$y + $pin_y / double([llength $group])}]
+    }
+    set name fanout_buffer_[incr split_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $group {sta_pin $pin}] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_clk
+  }
+}
+utl::info FLW 53 "$split_buffers buffers split clock nets with more than 8 loads"
+
+# The tree's own buffers are held in place while the cells added below are
+# legalized, here and in later stages. A gate, balance or hold buffer dropped
+# on top of one would otherwise push it up to 200 um away and stretch its
+# wires. They are legalized once first, since the builder leaves them off the
+# site grid.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]] || [regexp {/(clkbuf|delaybuf)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# gates beside their branch roots
+# The tree builder starts a gate's branch at the centre of its registers,
+# which can lie a few hundred um from the gate, and the gate cell is too weak
+# for that wire. A gate that drives a single buffer moves next to it, and its
+# own clock pin takes the long wire from the stronger tree above.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set loads [loads_of [[$inst findITerm GCLK] getNet]]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    incr moved_gates
+  }
+}
+utl::info FLW 52 "$moved_gates clock gates moved to their branch roots"
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival at the slow corner, on the late path
+proc arrival {pin} {
+  return [get_property [sta_pin $pin] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# branches
+# A branch is a clock gate with every register below it, or the registers on
+# one leaf net outside the gates. Each is delayed as a whole at its entry:
+# the gate's clock pin, or the registers' clock pins on that net. Registers
+# spread wider than a leaf cluster are delayed one by one, because a single
+# buffer could not drive them with a sharp edge.
+proc walk_tree {net gate branches_name} {
+  upvar $branches_name branches
+  if {$net eq "NULL"} {
+    return
+  }
+  set registers {}
+  foreach pin [loads_of $net] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst]} {
+      lappend registers $pin
+    } elseif {[is_clock_gate $inst]} {
+      dict set branches [$inst findITerm CLK] {}
+      walk_tree [[$inst findITerm GCLK] getNet] [$inst findITerm CLK] branches
+    } elseif {[string match sg13g2_buf* $master]} {
+      walk_tree [[$inst findITerm X] getNet] $gate branches
+    }
+  }
+  if {[llength $registers] == 0} {
+    return
+  }
+  if {$gate ne ""} {
+    dict set branches $gate [concat [dict get $branches $gate] $registers]
+  } elseif {[spread_um $registers] > 60.0} {
+    foreach pin $registers {
+      dict set branches [list $pin] [list $pin]
+    }
+  } else {
+    dict set branches $registers $registers
+  }
+}
+
+# Half perimeter of the box around some pins' instances
+proc spread_um {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
+
+proc clk_branches {} {
+  set branches {}
+  walk_tree [[[ord::get_db_block] findBTerm clk] getNet] "" branches
+  return $branches
+}
+
+proc branch_arrival {registers} {
+  return [mean [lmap pin $registers {arrival $pin}]]
+}
+
+# Gated branches come out of the tree up to 0.8 ns apart, because the builder
+# balances the gates only roughly. Every branch that is early is delayed by
+# one buffer a round until it is within 60 ps of the target, the mean arrival
+# of the latest tenth of the registers. A buffer that drives several registers
+# sits at their centre and is a size larger. The buffers are legalized every
+# round, because a stack of them at one spot spreads far enough to shift the
+# arrival.
+set branches [clk_branches]
+set all {}
+dict for {entry registers} $branches {
+  lappend all {*}[lmap pin $registers {arrival $pin}]
+}
+set all [lsort -real $all]
+set target [mean [lrange $all [expr {int(0.9 * [llength $all])}] end]]
+set balance_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  set inserted 0
+  dict for {entry registers} [clk_branches] {
+    if {$target - [branch_arrival $registers] < 0.06} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $entry {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $entry])}]
+      set y [expr {$y + $pin_y / double([llength $entry])}]
+    }
+    set cell [expr {[llength $entry] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    set name balance_${round}_$balance_buffers
+    insert_buffer -buffer_cell $cell -load_pins [lmap pin $entry {sta_pin $pin}] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name $name -net_name ${name}_clk
+    incr inserted
+    incr balance_buffers
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 50 [format "balance round %d: target %.3f ns, %d of %d branches delayed" \
+    $round $target $inserted [dict size $branches]]
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# SRAM clock taps
+# Each macro gets its own buffer beside its clock pins, fed from the point of
+# the tree above the gates whose arrival comes closest to 0.75 ns before the
+# registers' mean. The estimate of the new buffer and its wire is corrected
+# from the arrival it gives, and the tap is chosen again up to three times.
+proc tree_taps {net taps_name} {
+  upvar $taps_name taps
+  if {$net eq "NULL"} {
+    return
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver ne ""} {
+    dict set taps $net $driver
+  }
+  foreach pin [loads_of $net] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && ![string match *balance_* [$inst getName]]} {
+      tree_taps [[$inst findITerm X] getNet] taps
+    }
+  }
+}
+
+proc location_um {pin} {
+  lassign [$pin getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set registers {}
+dict for {entry pins} [clk_branches] {
+  lappend registers {*}$pins
+}
+set register_mean [branch_arrival $registers]
+set sram_target [expr {$register_mean - 0.75}]
+set taps {}
+tree_taps [[$block findBTerm clk] getNet] taps
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+dict for {inst pins} $sram_clock_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [location_um $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  set box [$inst getBBox]
+  set step [expr {$macro_halo + 4.0}]
+  if {[$inst getOrient] eq "R0"} {
+    set buffer_y [expr {$y - $step}]
+  } else {
+    set buffer_y [expr {$y + $step}]
+  }
+  set name [lindex [split [$inst getName] .] 0]_clock_buffer
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($buffer_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block [lindex [split [$inst getName] .] 0]_sram_clk]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm X] connect $sram_net
+  foreach pin $pins {
+    $pin connect $sram_net
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+
+  set buffer_delay 0.15
+  set per_um 0.00025
+  set tap_net NULL
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    set best_error 1e9
+    dict for {net driver} $taps {
+      if {[llength [loads_of $net]] >= 8 && $net ne $tap_net} {
+        continue
+      }
+      lassign [location_um $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $buffer_y)}]
+      if {$distance > 500.0} {
+        continue
+      }
+      set estimate [expr {[arrival $driver] + $buffer_delay + $per_um * $distance}]
+      set error [expr {abs($estimate - $sram_target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_estimate $estimate
+      }
+    }
+    if {$tap_net ne "NULL"} {
+      [$buffer findITerm A] disconnect
+    }
+    set tap_net $best
+    [$buffer findITerm A] connect $tap_net
+    detailed_placement
+    estimate_parasitics -placement
+    set reached [mean [lmap pin $pins {arrival $pin}]]
+    set offset [expr {$register_mean - $reached}]
+    utl::info FLW 51 [format "%s: tap %s, clock %.3f ns ahead of the registers" \
+      [$inst getName] [$tap_net getName] $offset]
+    if {$offset >= 0.6 && $offset <= 0.9} {
+      break
+    }
+    set buffer_delay [expr {$buffer_delay + $reached - $best_estimate}]
+  }
+}
+
+detailed_placement
+
+# timing repair
+# The port budgets follow the tree once it is built, so the constraints are
+# read again. scan_en and scan_mode are freed during repair, so that shift
+# paths (scan data and the reset bypass) get hold repair as well.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict incr before_repair [[$inst getMaster] getName]
+}
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_stage 4_cts
+
+# reports
+proc corner_arrival {pin corner} {
+  if {$corner eq "slow"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  return [get_property $pin arrival_min_rise]
+}
+
+proc spread {values} {
+  return [list [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Worst slack, total negative slack and failing endpoints, in ns
+proc slack_summary {delay corner} {
+  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $corner] {$path slack}]]
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+    set total [expr {$total + [$path slack]}]
+    incr failing
+  }
+  return [list [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
+}
+
+# Clock gates that an input enables are left out, since they are no registers.
+proc clock_pin_of {object} {
+  set inst [sta::sta_to_db_inst [$object instance]]
+  if {![is_register $inst]} {
+    return ""
+  }
+  return [sta::find_pin "[$inst getName]/CLK"]
+}
+
+set register_pins {}
+dict for {entry pins} [clk_branches] {
+  lappend register_pins {*}[lmap pin $pins {sta_pin $pin}]
+}
+
+set port_registers [dict create]
+set core_inputs [get_ports {s_axis_* m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {s_axis_tready m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+foreach path [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [$path pin]
+  if {![sta::Pin_is_top_level_port $pin] && [clock_pin_of $pin] ne ""} {
+    dict set port_registers [clock_pin_of $pin] 1
+  }
+}
+foreach path [find_timing_paths -to $core_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+  set start [lindex [[$path path] pins] 0]
+  if {![sta::Pin_is_top_level_port $start] && [clock_pin_of $start] ne ""} {
+    dict set port_registers [clock_pin_of $start] 1
+  }
+}
+
+set summary [open $report_dir/4_cts_summary.rpt w]
+puts $summary "clock tree of clk, register clock pins, placement parasitics"
+puts $summary "arrival at the slow corner on the late path, at the fast corner on the early path, 5% derate"
+puts $summary ""
+puts $summary [format "%-34s %10s %10s" "" slow fast]
+set means {}
+foreach corner {slow fast} {
+  lassign [spread [lmap pin $register_pins {corner_arrival $pin $corner}]] mean low high
+  dict set means $corner $mean
+  dict set lows $corner $low
+  dict set highs $corner $high
+}
+puts $summary [format "%-34s %10d" "registers" [llength $register_pins]]
+puts $summary [format "%-34s %10.3f %10.3f" "mean insertion delay ns" [dict get $means slow] [dict get $means fast]]
+puts $summary [format "%-34s %10.3f %10.3f" "earliest register ns" [dict get $lows slow] [dict get $lows fast]]
+puts $summary [format "%-34s %10.3f %10.3f" "latest register ns" [dict get $highs slow] [dict get $highs fast]]
+puts $summary [format "%-34s %10.3f %10.3f" "skew ns" \
+  [expr {[dict get $highs slow] - [dict get $lows slow]}] [expr {[dict get $highs fast] - [dict get $lows fast]}]]
+set slews [lsort -real [lmap pin $register_pins {get_property $pin slew_max_rise}]]
+puts $summary [format "%-34s %10.3f" "largest register clock slew ns" [lindex $slews end]]
+puts $summary [format "%-34s %10d" "port registers" [dict size $port_registers]]
+if {[dict size $port_registers] > 0} {
+  foreach corner {slow fast} {
+    set offsets [lsort -real [lmap pin [dict keys $port_registers] {
+      expr {[corner_arrival $pin $corner] - [dict get $means $corner]}
+    }]]
+    dict set port_low $corner [lindex $offsets 0]
+    dict set port_high $corner [lindex $offsets end]
+  }
+  puts $summary [format "%-34s %10.3f %10.3f" "port registers, earliest - mean ns" [dict get $port_low slow] [dict get $port_low fast]]
+  puts $summary [format "%-34s %10.3f %10.3f" "port registers, latest - mean ns" [dict get $port_high slow] [dict get $port_high fast]]
+}
+puts $summary [format "%-34s %10d" "balance buffers" $balance_buffers]
+
+puts $summary ""
+puts $summary "SRAM clock, ahead of the registers' mean arrival"
+puts $summary [format "%-22s %-28s %10s %10s" macro tap "slow ns" "fast ns"]
+dict for {inst pins} $sram_clock_pins {
+  set buffer [[[lindex $pins 0] getNet] getName]
+  set tap [[[[$block findInst [lindex [split [$inst getName] .] 0]_clock_buffer] findITerm A] getNet] getName]
+  set line [format "%-22s %-28s" [$inst getName] $tap]
+  foreach corner {slow fast} {
+    set reached [mean [lmap pin $pins {corner_arrival [sta_pin $pin] $corner}]]
+    append line [format " %10.3f" [expr {[dict get $means $corner] - $reached}]]
+  }
+  puts $summary $line
+}
+
+puts $summary ""
+puts $summary "hold slack at the SRAM input pins"
+puts $summary [format "%-22s %6s %10s %8s %10s %8s" macro pins "slow ns" failing "fast ns" failing]
+set hold_report [open $report_dir/4_cts_sram_hold.rpt w]
+puts $hold_report [format "%-44s %10s %10s" pin "slow ns" "fast ns"]
+dict for {inst pins} $sram_clock_pins {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -to [get_pins [$inst getName]/*] -path_delay min -scenes $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set slacks [get_full_name [$path pin]] $corner [expr {[$path slack] * 1e9}]
+    }
+  }
+  set line [format "%-22s %6d" [$inst getName] [dict size $slacks]]
+  foreach corner {slow fast} {
+    set values [lmap {pin entry} $slacks {dict get $entry $corner}]
+    set failing 0
+    foreach value $values {
+      if {$value < 0} {
+        incr failing
+      }
+    }
+    append line [format " %10.3f %8d" [tcl::mathfunc::min {*}$values] $failing]
+  }
+  puts $summary $line
+  dict for {pin entry} $slacks {
+    puts $hold_report [format "%-44s %10.3f %10.3f" $pin [dict get $entry slow] [dict get $entry fast]]
+  }
+}
+close $hold_report
+
+puts $summary ""
+puts $summary "cells added by timing repair"
+set after_repair [dict create]
+foreach inst [$block getInsts] {
+  dict incr after_repair [[$inst getMaster] getName]
+}
+dict for {master count} $after_repair {
+  set added [expr {$count - ([dict exists $before_repair $master] ? [dict get $before_repair $master] : 0)}]
+  if {$added != 0 && [regexp {buf|dly|inv} $master]} {
+    puts $summary [format "%-22s %6d" $master $added]
+  }
+}
+
+puts $summary ""
+puts $summary "slack after repair, func mode"
+puts $summary [format "%-12s %-6s %10s %10s %8s" check corner "worst ns" "total ns" failing]
+foreach delay {max min} check {setup hold} {
+  foreach corner {slow fast} {
+    lassign [slack_summary $delay $corner] worst total failing
+    puts $summary [format "%-12s %-6s %10.3f %10.3f %8d" $check $corner $worst $total $failing]
+  }
+}
+close $summary

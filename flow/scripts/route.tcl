@@ -1,0 +1,110 @@
+# Routing stage
+
+source flow/scripts/common.tcl
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_parasitics
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The whole clock tree keeps its place, so that legalizing the repair cells
+# cannot stretch clock wires that the tree was balanced with.
+proc hold_tree {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[$pin isInputSignal] && ([string match sg13g2_buf* $master] || $master eq "sg13g2_slgcp_1") &&
+        [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          hold_tree [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach port {clk cpu_clk} {
+  hold_tree [[$block findBTerm $port] getNet]
+}
+
+# global route
+# Metal2 gets the largest share taken off, because the cells' pins sit on
+# Metal1 and most escapes leave on Metal2. Overflow stops the stage.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -verbose -congestion_report_file $report_dir/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 60 [format "global route: setup %.3f ns, hold %.3f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/5_route_grt_setup.rpt
+
+# repair on global-route parasitics
+# Only the nets that repair touches are routed again. repair_design honours
+# Liberty's fanout limit of 8 only when it is set explicitly, and the margins
+# keep slew and capacitance inside their limits once the nets are routed and
+# extracted. Hold gets 0.1 ns of margin, because routed clocks have reached
+# some scan-chain and SRAM input pins later than estimated here.
+global_route -start_incremental
+set_max_fanout 8 [current_design]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Detailed routing takes most of the stage, so it starts only from a global
+# route that is close to closing. Setup reads a few hundred ps worse here
+# than once routed and extracted, and the bounds below allow for that.
+estimate_parasitics -global_routing
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+utl::info FLW 61 [format "after repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/5_route_repaired_setup.rpt
+write_db $build_dir/5_1_global_route.odb
+if {$setup_slack < -0.3 || $hold_slack < -0.1} {
+  utl::error FLW 62 "global route too far from closing for detailed routing"
+}
+
+# fill
+# Plain fill only, because the decap cells break Metal1 spacing in the decks.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route
+# The router keeps to the signal layers of the global route, Metal2 to
+# Metal5, and uses Metal1 only to reach the cells' pins.
+proc route_details {} {
+  global report_dir
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+route_details
+
+# Long nets can break the antenna rule again once routed. The diodes need
+# room, so the fill comes out for one more round of repair.
+if {[check_antennas] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  route_details
+}
+
+write_stage 5_route
