@@ -83,7 +83,9 @@ First round
      - SRAM clock 0.5 to 1 ns early plus about 500 delay cells at SRAM
        inputs, in the cell budget.
      - Post-CTS hold report on every SRAM input at the slow and fast
-       corners (first full pass, not yet run).
+       corners (run r04: SRAM clocks 0.68 to 0.91 ns early, 230 delay cells,
+       3 pins short at the slow corner and 14 at the fast corner, listed as
+       open).
 
 Second round
 ------------

@@ -7,26 +7,27 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Placement of the trial netlist](runs/images/r01_trial_placement.png)
+![Routed layout of the first pass](runs/images/r04_final_layout.png)
 
 ## Status
 
 The RTL, the reference model, the bench and the flow through placement are
-in and pass CI. The block is **not signed off**: the first pass through
-clock tree, routing and GDS and the full sign-off run are under way, and
-their misses will be listed in `signoff/pending`. The RTL is not frozen yet.
-Figures below name the run that gave them; the run records are in `runs/`.
+in and pass CI. A first pass through clock tree, routing and GDS (run r04)
+gave a routed GDS with no router DRC marker, and the full sign-off run on it
+passes most checks; the rest stand in `signoff/pending`. The block is **not
+signed off**, and the RTL is not frozen yet. Figures below name the run that
+gave them; the run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns at slow corner | placed WNS +0.376 ns, ideal clocks | r02, commit 8420e7c |
+| Clock | 8.51 ns at slow corner | routed: setup −0.441 ns (24 endpoints), hold −0.158 ns slow, −0.109 ns fast, sign-off extraction | r04, commit f5c22d6 |
 | Block interval | ≤ 6,000 cycles | 5,531 cycles | bench `throughput`, commit f5c22d6 |
 | Detection latency | ≤ 9,000 cycles | 7,430 cycles | bench `workload`, commit f5c22d6 |
 | Cells | about 32,000 | 36,083 synthesized (33,886 without buffers and ties), PEAK_DEPTH 4 | r02 |
-| Utilization | 53% in a 1.5:1 outline | 55.5% at placement, 2,118.2 × 1,402.4 µm core | r02 |
-| Beam input, TREADY | 5.53 ns each way | met at placement (ideal clocks) | r02 |
-| Detection output | 3.4 ns each way | met at placement (ideal clocks) | r02 |
-| Register port | 11.25 ns each way | met at placement (ideal clocks) | r02 |
+| Utilization | 53% in a 1.5:1 outline | 55.5% at placement, 58.4% routed, 2,118.2 × 1,402.4 µm core | r02, r04 |
+| Beam input, TREADY | 5.53 ns each way | met after routing: worst setup +1.164 ns (`s_axis_tvalid`), worst hold +0.022 ns (fast corner) | r04 |
+| Detection output | 3.4 ns each way | met after routing, every `m_axis` path positive at both corners | r04 |
+| Register port | 11.25 ns each way | met after routing, every `reg_` path positive at both corners | r04 |
 | Flops behind clock gates | ≥ 92% | 95.3% (4,792 of 5,028), placed netlist | `make gated-flops`, commit f5c22d6 |
 | Multiplier inputs | no toggles without a valid operation | 0 toggles outside valid cycles on all four multipliers | `make multiplier-toggles`, commit f5c22d6 |
 | Idle power | ≤ 15% of full load | 7.0%, estimate on the placed netlist, check fails its replay comparison | `make power-ratio`, commit f5c22d6 |
@@ -83,14 +84,20 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
+Every miss of the full sign-off run stands in `signoff/pending` with its
+figure: setup and hold slack after routing, slew, capacitance and fanout,
+clock-pin slew behind wide clock gates, and the crossings, power and IR
+checks that the first run could not judge. Beyond those:
+
 - The locked planned size of 64,000 cells is twice the requirements'
   estimate of about 32,000, so the size check is looser than the plan. The
-  count is compared with 32,000 here and the item stands in
-  `signoff/pending`.
+  count is compared with 32,000 here.
 - The power-ratio script replays the bench's port activity on the netlist,
   and the replay differs from the RTL in a few cycles of the quarter and
   full windows, so the check fails although both ratios are within target.
 - Four mutants over all modules and two in control logic survive
   (run record r03).
-- Clock tree, routing, GDS, the full sign-off run, IR drop and current
-  density are not finished.
+- IR drop and grid current density are not measured yet, nor are the power
+  ratios on the routed netlist.
+- The hand-off views have a make target but have not been built from a
+  signed-off layout.
