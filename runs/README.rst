@@ -48,3 +48,13 @@ uncertainty unless a record says otherwise.
      - not applicable
      - not applicable
      - 26 of 30 mutants, 99.4% lines
+   * - ``r04`` first layout, full sign-off run
+     - f5c22d6
+     - GDS, full sign-off
+     - −0.441 (sign-off, max RC)
+     - 24 endpoints failing
+     - −0.158 slow, −0.109 fast
+     - 0
+     - 0 router markers
+     - 0.749 cells, 58.4% utilization
+     - 46,782 placed
