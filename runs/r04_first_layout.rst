@@ -1,9 +1,12 @@
 First layout and full sign-off run (r04)
 ========================================
 
-The first pass through clock tree, routing and GDS ran on commit f5c22d6
-with the clock-tree, routing and finishing stages as first written (6
-threads). It reached a GDS with no router DRC marker. The sign-off command
+The first pass through clock tree, routing and GDS ran on the RTL of commit
+f5c22d6 with the clock-tree and routing stages as first written (6
+threads). The stages committed since add clock fanout splitting, repair
+margins and a second hold repair after the clock routes around the SRAMs.
+Those follow from this run's diagnosis below and have not yet been run end
+to end. It reached a GDS with no router DRC marker. The sign-off command
 then ran on it in full (``signoff run``, 7 threads, out folder
 ``build/signoff/full1``).
 
@@ -89,8 +92,26 @@ fanout 8, hold repair after the SRAM taps with the fast corner's margin,
 and repair of the clock-gate enable paths against the maximum-RC
 extraction.
 
-Not judged in this run: what the remaining checks of the same run report
-is listed in ``signoff/pending``. Power ratios, IR drop and current density
-are not measured on this layout.
+The run took 61 minutes, most of it in the kit's DRC deck, and ended:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1070 s
+   PASS  mutants      2 of 2 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 3654 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL candytuft_mf (not signed off): 21 passed; failed: rtl, crossings,
+   power, ir, slack, clocks, electrical, record; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+Design, size, structure, bench, coverage, mutants, equiv, gatesim, grid,
+antenna, placement, routing, macros, parasitics, corners, constrained, sdc,
+exceptions, DRC, LVS and goals pass. The lock check was not applicable
+because the run was made in a copy of the tree. The rtl check found the
+reserved output bits m_axis_tdata[42] to [63] differing in cycle 0 only,
+because their flops start at random values before the first load while the
+RTL model holds them at zero. Every miss stands in ``signoff/pending``.
+Power ratios, IR drop and current density are not measured on this layout.
 
 .. image:: images/r04_final_layout.png

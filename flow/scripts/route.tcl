@@ -65,6 +65,19 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 
+# Vertical clock wires cannot cross the SRAMs, which block Metal1 to Metal4,
+# and some of them are routed again around a macro in the step above. Hold
+# is repaired once more on those routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+global_route -end_incremental
+
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose

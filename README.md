@@ -13,8 +13,10 @@ IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
 The RTL, the reference model, the bench and the flow through placement are
 in and pass CI. A first pass through clock tree, routing and GDS (run r04)
-gave a routed GDS with no router DRC marker, and the full sign-off run on it
-passes most checks; the rest stand in `signoff/pending`. The block is **not
+gave a routed GDS with no router DRC marker. The full sign-off run on it
+passes 21 checks, DRC and LVS among them, and misses slack, electrical,
+clock-pin slew, crossings, rtl, power, IR and record; those stand in
+`signoff/pending`. The block is **not
 signed off**, and the RTL is not frozen yet. Figures below name the run that
 gave them; the run records are in `runs/`.
 
