@@ -4,6 +4,9 @@
 // is stalled waits in the spare register, and in_ready is simply "spare
 // empty", so m_axis_tready reaches only register loads. TLAST is reset with
 // TVALID, because a control output must never be unknown after reset.
+// Only the report's 42 bits are registered; the reserved bits [63:42] are
+// constant zero (interface description, Output word), so no flop drives them
+// and they hold their value from power-up on.
 module mf_output_slice (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,15 +23,18 @@ module mf_output_slice (
   input  logic        m_axis_tready
 );
 
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        spare_last;
-  logic        in_accept;
-  logic        output_open;
-  logic        output_load;
-  logic        spare_load;
-  logic        output_clk;
-  logic        spare_clk;
+  localparam int UsedWidth = 42;
+
+  logic                 spare_valid;
+  logic [UsedWidth-1:0] spare_data;
+  logic [UsedWidth-1:0] output_data;
+  logic                 spare_last;
+  logic                 in_accept;
+  logic                 output_open;
+  logic                 output_load;
+  logic                 spare_load;
+  logic                 output_clk;
+  logic                 spare_clk;
 
   assign in_ready    = !spare_valid;
   assign in_accept   = in_valid && !spare_valid;
@@ -64,11 +70,13 @@ module mf_output_slice (
 
   always_ff @(posedge output_clk) begin
     if (spare_valid) begin
-      m_axis_tdata <= spare_data;
+      output_data <= spare_data;
     end else begin
-      m_axis_tdata <= in_data;
+      output_data <= in_data[UsedWidth-1:0];
     end
   end
+
+  assign m_axis_tdata = {{(64 - UsedWidth){1'b0}}, output_data};
 
   // spare register
   mf_clock_gate spare_gate (
@@ -79,7 +87,7 @@ module mf_output_slice (
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+    spare_data <= in_data[UsedWidth-1:0];
     spare_last <= in_last;
   end
 

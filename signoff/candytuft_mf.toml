@@ -30,6 +30,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Reserved bits of the output word
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+  "m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]",
+  "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]",
+  "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+]
+reason = "bits 63 to 42 of the output word are reserved and always zero (interface description, Output word)"
+
 # Ports that the specification gives no budget in functional mode. The scan
 # ports carry half a period each way so that the stitched chain ends stay
 # timed; clocks and resets get the common driver.
