@@ -535,6 +535,36 @@ columns of 1P macros with 40 µm halos on both sides take 2 × (784 + 80) =
 1,728 µm, leaving about 456 µm for the east column. The outline is fixed at
 RTL freeze from the placed area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0fbb48b. Placed at that commit (run r05), the
+standard cells cover 661,726 µm² in 43,596 instances, with scan flops,
+placement buffers and ties. Together with the macros (985,476 µm² by their
+LEF outlines) 53% utilization needs a core of 3.108 mm², which gives this
+1.5:1 outline with the 10.08 µm and 11.34 µm core margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (µm)
+     - Height (µm)
+     - Area (mm²)
+   * - Die
+     - 2,186.40
+     - 1,459.08
+     - 3.190
+   * - Core
+     - 2,166.24
+     - 1,436.40
+     - 3.112 (52.9% used)
+
+The layout runs size the core from the synthesized area instead, which gives
+2,117.76 × 1,402.38 µm (55.5% used at placement), inside this outline. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit gives it.
+
 Power grid
 ~~~~~~~~~~
 
