@@ -195,6 +195,7 @@ module candytuft_mf_tb;
   longint access_clk_cycles = 0;
   longint normal_access_clk_max = 0;
   int     normal_access_cpu_max = 0;
+  int     normal_access_cpu_min = REG_TIMEOUT_CPU_CYCLES;
   longint replica_read_wait_max = 0;
   int     stalled_replica_reads = 0;
 
@@ -690,6 +691,7 @@ module candytuft_mf_tb;
     if (start_cycle > last_reset_cycle + 200 && !(address == REPLICA_DATA_LO && !write)) begin
       if (access_clk_cycles > normal_access_clk_max) normal_access_clk_max = access_clk_cycles;
       if (waited > normal_access_cpu_max) normal_access_cpu_max = waited;
+      if (waited < normal_access_cpu_min) normal_access_cpu_min = waited;
     end
     if (write) note_write(address, data);
 
@@ -1802,6 +1804,59 @@ module candytuft_mf_tb;
     reg_write(THRESHOLD, '0);
   endtask
 
+  // A read raised while the register port is in reset. The port takes no
+  // request up to the second rising edge after cpu_rst_n rises, so the
+  // acknowledge cannot come sooner than one edge later than the fastest
+  // ordinary access would allow. A port that takes the request while it is
+  // still in reset fails here.
+  task automatic cpu_release_check();
+    logic [31:0] value;
+    int edges;
+    int earliest;
+    int fastest;
+
+    earliest = normal_access_cpu_min + 2;
+    fastest = REG_TIMEOUT_CPU_CYCLES;
+    reg_write(THRESHOLD, 32'h3C5A_0F96);
+    for (int trial = 0; trial < 12; trial++) begin
+      port_acquire();
+      @(negedge cpu_clk);
+      #(real'(random_below(20)) * 1.0);
+      fork
+        cpu_reset_pulse();
+      join_none
+      #(1.0);
+      wait (cpu_rst_n == 1'b0);
+      #((1.5 + real'(random_below(2))) * CPU_PERIOD);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = THRESHOLD;
+      wait (cpu_rst_n == 1'b1);
+
+      edges = 0;
+      while (reg_ack !== 1'b1) begin
+        @(posedge cpu_clk);
+        edges++;
+        @(negedge cpu_clk);
+        if (edges > REG_TIMEOUT_CPU_CYCLES) fatal("no reg_ack for a read raised during a port reset");
+      end
+      value = reg_rdata;
+      @(negedge cpu_clk);
+      reg_req = 1'b0;
+      expect_value("THRESHOLD raised during a port reset", value, shadow_threshold);
+      if (edges < earliest) begin
+        fail($sformatf("reg_ack %0d cpu_clk edges after cpu_rst_n rose, the port leaves reset at the second edge and the fastest ordinary access takes %0d",
+                       edges, normal_access_cpu_min));
+      end
+      if (edges < fastest) fastest = edges;
+      port_release();
+      repeat (4) @(negedge cpu_clk);
+    end
+    reg_write(THRESHOLD, '0);
+    $display("read raised during a port reset: acknowledged %0d edges after the release at the earliest (bound %0d)",
+             fastest, earliest);
+  endtask
+
   // Both resets together while a replica read is in progress
   task automatic both_resets(input int bank);
     logic [31:0] value;
@@ -1889,7 +1944,10 @@ module candytuft_mf_tb;
     end
 
     if (test_name == "core_reset") core_reset_sequences();
-    if (test_name == "cpu_reset") cpu_reset_sweep();
+    if (test_name == "cpu_reset") begin
+      cpu_reset_sweep();
+      cpu_release_check();
+    end
 
     first_bank = group_count > 0 ? group_waveform(0) : 0;
     fork
