@@ -83,6 +83,33 @@ def read_report(path):
     return standard_cells, groups["Macro"], share
 
 
+REPLAY_LINE = re.compile(r"^REPLAY window (\d+) to (\d+) ps, (\d+) events, (\d+) cycles compared, "
+                         r"(\d+) mismatch\(es\), (\d+) same-instant edge\(s\)$")
+
+
+def read_replay(path):
+    """Cycles compared and output mismatches in the window of a replay log."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    summary = None
+    for line in path.read_text().splitlines():
+        if line.startswith("REPLAY FAIL"):
+            fail(f"{path}: {line}")
+        if line.startswith("REPLAY window"):
+            summary = REPLAY_LINE.match(line.strip())
+            if not summary:
+                fail(f"{path}: unparsed replay line: {line.strip()}")
+    if not summary:
+        fail(f"{path}: the replay did not reach the end of its window")
+    compared, mismatches, same_instant = (int(summary.group(number)) for number in (4, 5, 6))
+    if compared == 0:
+        fail(f"{path}: no cycle was compared")
+    if same_instant:
+        fail(f"{path}: {same_instant} input change(s) or clock edge(s) fall on a rising edge of the same domain, "
+             f"which the replay cannot order as the RTL run did")
+    return compared, mismatches
+
+
 def compare(report_dir):
     figures = {}
     for name in ("idle", "quarter", "full"):
@@ -103,6 +130,18 @@ def compare(report_dir):
             print(f"FIGURE power_{name}_over_full {ratio:.3f}")
             if ratio > target:
                 failures.append(f"{name} standard-cell power is {ratio:.3f} of full load, target {target:.2f}")
+
+    # netlist against RTL
+    for name in ("idle", "quarter", "full"):
+        replay_log = report_dir / f"{name}_replay.log"
+        if not replay_log.is_file():
+            failures.append(f"{replay_log} is missing, so the netlist is not shown to follow the RTL")
+            continue
+        compared, mismatches = read_replay(replay_log)
+        print(f"{name}: {mismatches} output mismatch(es) between netlist and RTL in {compared} compared cycles")
+        if mismatches:
+            failures.append(f"the replayed netlist's outputs differ from the recorded RTL's in {mismatches} cycle(s) "
+                            f"of the {name} window, so its activity is not exactly the bench's")
     return failures
 
 
@@ -177,17 +216,17 @@ def simulate(name, out_dir):
         fail(f"the {name} run gave no window, see {record_log}")
     start, end = int(window.group(1)), int(window.group(2))
 
+    # The netlist starts from its own random state, with the RTL run's seed so
+    # that a replay can be repeated.
+    seed = [option for option in RUNS[name] if option.startswith("+verilator+seed+")]
     dump = out_dir / f"{name}.vcd"
     replay_log = out_dir / f"{name}_replay.log"
-    run([str(out_dir / "replay/Vnetlist_replay_tb"), "+verilator+rand+reset+2", f"+record={record_file}",
-         f"+dump={dump}", f"+window_start_ps={start}", f"+window_end_ps={end}"], replay_log, cwd=ROOT)
-    summary = re.search(r"^REPLAY window .* (\d+) cycles compared, (\d+) mismatch", replay_log.read_text(), flags=re.M)
-    if not summary:
-        fail(f"the {name} replay did not reach the end of its window, see {replay_log}")
-    cycles = round((end - start) / 8510)
-    print(f"{name}: window {start / 1e3:.3f} to {end / 1e3:.3f} ns ({cycles} cycles), "
-          f"{summary.group(2)} output mismatch(es) between netlist and RTL")
-    return dump, int(summary.group(2))
+    run([str(out_dir / "replay/Vnetlist_replay_tb"), "+verilator+rand+reset+2"] + seed
+        + [f"+record={record_file}", f"+dump={dump}", f"+window_start_ps={start}", f"+window_end_ps={end}"],
+        replay_log, cwd=ROOT)
+    compared, _ = read_replay(replay_log)
+    print(f"{name}: window {start / 1e3:.3f} to {end / 1e3:.3f} ns, {compared} cycles")
+    return dump
 
 
 def measure(name, dump, odb, spef, out_dir, threads):
@@ -210,11 +249,11 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics; without them they are estimated from placement")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--reports", type=Path, help="only compare idle.rpt, quarter.rpt and full.rpt in this folder")
+    parser.add_argument("--reports", type=Path,
+                        help="only judge the power reports and replay logs of an earlier run in this folder")
     parser.add_argument("--keep-dumps", action="store_true")
     args = parser.parse_args()
 
-    mismatches = {}
     if args.reports:
         report_dir = args.reports
     else:
@@ -229,7 +268,7 @@ def main():
         models = write_cell_models(report_dir)
         build(report_dir, netlist, models, args.threads)
         for name in RUNS:
-            dump, mismatches[name] = simulate(name, report_dir)
+            dump = simulate(name, report_dir)
             measure(name, dump, args.odb.resolve(), args.spef.resolve() if args.spef else None, report_dir, args.threads)
             if not args.keep_dumps:
                 dump.unlink()
@@ -237,10 +276,6 @@ def main():
         print(f"database {args.odb}, parasitics {parasitics}, typical corner, macros excluded")
 
     failures = compare(report_dir)
-    for name, count in mismatches.items():
-        if count:
-            failures.append(f"the replayed netlist's outputs differ from the recorded RTL's in {count} cycle(s) "
-                            f"of the {name} window, so its activity is not exactly the bench's")
     for failure in failures:
         print(f"FAIL power ratio: {failure}")
     if failures:

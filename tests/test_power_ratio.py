@@ -1,4 +1,4 @@
-"""The power ratio stage fails reports over target and reports it cannot read."""
+"""The power ratio stage fails reports over target, replays that differ from the RTL and files it cannot read."""
 
 import subprocess
 import sys
@@ -33,3 +33,62 @@ def test_missing_reports_fail(tmp_path):
     code, output = run_ratio(tmp_path)
     assert code == 1
     assert "is missing" in output
+
+
+def write_report(path, sequential, combinational, clock, macro):
+    total = sequential + combinational + clock + macro
+    lines = ["vcd           1000", "unannotated      0"]
+    for group, power in (("Sequential", sequential), ("Combinational", combinational), ("Clock", clock),
+                         ("Macro", macro), ("Pad", 0.0), ("Total", total)):
+        lines.append(f"{group:<20} {power:.6e} 0.000000e+00 0.000000e+00 {power:.6e} {100 * power / total:5.1f}%")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_run(folder, mismatches):
+    write_report(folder / "idle.rpt", 1.0e-3, 0.3e-3, 0.1e-3, 1e-6)
+    write_report(folder / "quarter.rpt", 4.0e-3, 2.0e-3, 0.4e-3, 1e-3)
+    write_report(folder / "full.rpt", 11.0e-3, 7.4e-3, 0.8e-3, 10e-3)
+    for name, count in mismatches.items():
+        (folder / f"{name}_replay.log").write_text(
+            f"REPLAY window 1000 to 2000 ps, 500 events, 24000 cycles compared, {count} mismatch(es), "
+            f"0 same-instant edge(s)\n")
+
+
+def test_clean_run_passes(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0, "full": 0})
+    code, output = run_ratio(tmp_path)
+    assert code == 0, output
+    assert "PASS power ratio" in output
+
+
+def test_replay_mismatch_fails(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 2, "full": 0})
+    code, output = run_ratio(tmp_path)
+    assert code == 1, output
+    assert "differ from the recorded RTL's in 2 cycle(s) of the quarter window" in output
+    assert "PASS" not in output
+
+
+def test_missing_replay_log_fails(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0})
+    code, output = run_ratio(tmp_path)
+    assert code == 1, output
+    assert "full_replay.log is missing" in output
+
+
+def test_unfinished_replay_fails(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0, "full": 0})
+    (tmp_path / "full_replay.log").write_text("REPLAY FAIL record ends or is unreadable after 12 events, "
+                                              "before the window ends\n")
+    code, output = run_ratio(tmp_path)
+    assert code == 1, output
+    assert "REPLAY FAIL record ends" in output
+
+
+def test_same_instant_edges_fail(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0, "full": 0})
+    (tmp_path / "quarter_replay.log").write_text(
+        "REPLAY window 1000 to 2000 ps, 500 events, 24000 cycles compared, 0 mismatch(es), 3 same-instant edge(s)\n")
+    code, output = run_ratio(tmp_path)
+    assert code == 1, output
+    assert "3 input change(s) or clock edge(s) fall on a rising edge" in output

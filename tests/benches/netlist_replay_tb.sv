@@ -99,6 +99,44 @@ module netlist_replay_tb;
     end
   end
 
+  // same-instant events
+  // Every event of one instant is applied before the netlist runs, so a
+  // rising edge and an input of its own domain at the same time are taken in
+  // the order the replay happens to give them. Such events are counted and
+  // fail the run, because the RTL run may have ordered them otherwise.
+  longint clk_rise = -1;
+  longint cpu_clk_rise = -1;
+  longint core_input_change = -1;
+  longint cpu_input_change = -1;
+  int     same_instant = 0;
+
+  function automatic void note_event(input string name, input logic level, input longint event_time);
+    bit core_input;
+    bit cpu_input;
+    core_input = name inside {"rst_n", "s_axis_tdata", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid",
+                              "m_axis_tready", "scan_mode", "scan_en", "scan_in"};
+    cpu_input = name inside {"cpu_rst_n", "reg_req", "reg_we", "reg_addr", "reg_wdata"};
+    if (event_time == 0) begin
+      return;
+    end
+    if (name == "clk" && level) begin
+      if (event_time == core_input_change || event_time == cpu_clk_rise) same_instant++;
+      clk_rise = event_time;
+    end
+    if (name == "cpu_clk" && level) begin
+      if (event_time == cpu_input_change || event_time == clk_rise) same_instant++;
+      cpu_clk_rise = event_time;
+    end
+    if (core_input) begin
+      if (event_time == clk_rise) same_instant++;
+      core_input_change = event_time;
+    end
+    if (cpu_input) begin
+      if (event_time == cpu_clk_rise) same_instant++;
+      cpu_input_change = event_time;
+    end
+  endfunction
+
   // replay
   initial begin
     string  record_file;
@@ -172,13 +210,14 @@ module netlist_replay_tb;
           $finish;
         end
       endcase
+      note_event(name, value[0], event_time);
       events++;
     end
 
     #(window_end - $time);
     in_window = 1'b0;
-    $display("REPLAY window %0d to %0d ps, %0d events, %0d cycles compared, %0d mismatch(es)",
-             window_start, window_end, events, compared, mismatches);
+    $display("REPLAY window %0d to %0d ps, %0d events, %0d cycles compared, %0d mismatch(es), %0d same-instant edge(s)",
+             window_start, window_end, events, compared, mismatches, same_instant);
     $dumpflush;
     $finish;
   end

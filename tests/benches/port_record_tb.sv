@@ -1,14 +1,17 @@
 // Sign-off bench on the RTL, recording every port change for a netlist replay
-`timescale 1ns / 1ps
+`timescale 1ps / 1ps
 
 module port_record_tb;
 
   candytuft_mf_tb bench ();
 
+  // Times come from $time in this module's 1 ps unit. Verilator 5.046 cuts
+  // $realtime * 1000.0 down to whole nanoseconds, which put clk and cpu_clk
+  // edges less than 1 ns apart on the same instant in the replay.
   int fd;
 
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return longint'($time);
   endfunction
 
   initial begin
@@ -49,6 +52,21 @@ module port_record_tb;
   always @(bench.reg_ack) $fwrite(fd, "%0d reg_ack %h\n", now_ps(), bench.reg_ack);
   always @(bench.reg_rdata) $fwrite(fd, "%0d reg_rdata %h\n", now_ps(), bench.reg_rdata);
 
+  // first reset
+  // TREADY comes from a flop, which starts at a random value and can be high
+  // before the first core reset. Beats and TREADY are therefore only counted
+  // once rst_n has been low and is high again.
+  bit reset_low_seen = 1'b0;
+  bit out_of_reset = 1'b0;
+
+  always @(negedge bench.rst_n) reset_low_seen = 1'b1;
+
+  always @(posedge bench.rst_n) begin
+    if (reset_low_seen) begin
+      out_of_reset = 1'b1;
+    end
+  end
+
   // block count
   // Beats are sampled just after the falling edge, where the bench has set
   // its inputs and TREADY has settled, so the count does not race the bench.
@@ -57,14 +75,14 @@ module port_record_tb;
   bit ready_seen = 1'b0;
 
   always @(negedge bench.clk) begin
-    #0.1;
-    if (bench.s_axis_tvalid === 1'b1 && bench.s_axis_tready === 1'b1) begin
+    #100;
+    if (out_of_reset && bench.s_axis_tvalid === 1'b1 && bench.s_axis_tready === 1'b1) begin
       if (!in_block) begin
         blocks_started++;
       end
       in_block = !bench.s_axis_tlast;
     end
-    if (bench.s_axis_tready === 1'b1) begin
+    if (out_of_reset && bench.s_axis_tready === 1'b1) begin
       ready_seen = 1'b1;
     end
   end
@@ -73,8 +91,8 @@ module port_record_tb;
   // With +window_from_block and +window_to_block the window runs from the
   // first beat of one block to the first beat of a later one (blocks count
   // from 0). With +window_idle_cycles it starts 1,000 cycles after TREADY
-  // first rises, once the register writes of the idle run are over. The
-  // bench runs on to its own end.
+  // first rises out of reset, once the register writes of the idle run are
+  // over. The bench runs on to its own end.
   int     from_block;
   int     to_block;
   int     idle_cycles;
@@ -84,10 +102,10 @@ module port_record_tb;
     if ($value$plusargs("window_idle_cycles=%d", idle_cycles)) begin
       wait (ready_seen);
       repeat (1000) @(negedge bench.clk);
-      #0.1;
+      #100;
       start_ps = now_ps();
       repeat (idle_cycles) @(negedge bench.clk);
-      #0.1;
+      #100;
     end else if ($value$plusargs("window_from_block=%d", from_block)
                  && $value$plusargs("window_to_block=%d", to_block)) begin
       wait (blocks_started == from_block + 1);
