@@ -48,10 +48,54 @@ proc read_constraints {file} {
 }
 
 # parasitics
+# The platform's estimates are nominal. Sign-off times the slow corner with
+# maximum RC and the fast corner with minimum RC, which for this kit scale
+# wire capacitance by 1.12 and 0.88 (the C_UNIT of its extracted SPEF files).
+# The estimates get the same scale at each corner, so that repair at
+# placement and global route works on the capacitance that sign-off reads.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 proc set_parasitics {} {
-  global platform_dir
+  global platform_dir corner_cap_scale
   source $platform_dir/setRC.tcl
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set scaled 0
+  dict for {corner scale} $corner_cap_scale {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+        incr scaled
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+        incr scaled
+      }
+    }
+  }
+  # five layers and two wire kinds at each corner
+  if {$scaled != 14} {
+    utl::error FLW 3 "read $scaled resistance and capacitance lines from setRC.tcl, expected 14"
+  }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+# An extracted SPEF, read at each corner with its capacitance unit scaled
+proc read_corner_spef {spef} {
+  global corner_cap_scale
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT SCALE PF} text] != 1} {
+    utl::error FLW 4 "$spef has no capacitance unit of 1 PF"
+  }
+  dict for {corner scale} $corner_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [string map [list "*C_UNIT SCALE PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc write_stage {name} {

@@ -157,6 +157,86 @@ utl::info FLW 52 "$moved_gates clock gates moved to their branch roots"
 detailed_placement
 estimate_parasitics -placement
 
+# clock pin slew
+# Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
+# about 185 ps at the slow corner on these wires. Each driver whose register
+# clock pins see more than 0.17 ns at the slow corner is made a size larger.
+# A gate, or a largest buffer whose registers are spread so far that the wire
+# itself slows the edge, gets its registers split into two groups along the
+# wider side, each behind a buffer at its centre. Up to three rounds.
+set slow_clock_slew 0.17
+set clock_slew_cells 0
+proc centre_of {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  return [list $x $y]
+}
+
+proc repair_clock_slew {} {
+  global slow_clock_slew clock_slew_cells dbu
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max_rise] <= $slow_clock_slew} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [$driver getInst] $net
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set released {}
+    dict for {inst net} $drivers {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+          lappend released $inst
+        }
+        replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
+        incr clock_slew_cells
+        continue
+      }
+      set loads [loads_of $net]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
+      set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set keyed [lmap pin $loads {list [lindex [[$pin getInst] getLocation] $axis] $pin}]
+      set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+      set half [expr {[llength $sorted] / 2}]
+      foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lassign [centre_of $group] x y
+        set name slew_buffer_[incr clock_slew_cells]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $group {sta_pin $pin}] \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_clk
+      }
+    }
+    detailed_placement
+    foreach inst $released {
+      $inst setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
+    utl::info FLW 54 "clock slew round $round: [dict size $drivers] drivers above $slow_clock_slew ns"
+  }
+}
+
+# Clock pin slew before balancing
+repair_clock_slew
+
 # Clock arrival at the slow corner, on the late path
 proc arrival {pin} {
   return [get_property [sta_pin $pin] arrival_max_rise]
@@ -273,6 +353,10 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
 }
+
+# Clock pin slew, repaired once before the branches are balanced and again
+# after, on the balance buffers.
+repair_clock_slew
 
 # SRAM clock taps
 # Each macro gets its own buffer beside its clock pins, fed from the point of

@@ -1,7 +1,7 @@
 # Final stage: database, DEF, netlist, reports and picture
 
 source flow/scripts/common.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -16,13 +16,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # checks
 set failures {}
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
+if {[catch {check_antennas} antenna_nets]} {
+  lappend failures "antenna check could not run: $antenna_nets"
+} elseif {$antenna_nets > 0} {
   lappend failures "$antenna_nets nets break the antenna rule"
 }
 set drc_markers 0
-if {[file exists $report_dir/5_route_drc.rpt]} {
-  set drc_file [open $report_dir/5_route_drc.rpt]
+if {[file exists $report_dir/5_eco_drc.rpt]} {
+  set drc_file [open $report_dir/5_eco_drc.rpt]
   set drc_markers [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
 } else {
@@ -64,12 +65,13 @@ if {$unrouted > 0} {
 }
 
 # timing on extracted parasitics
+# The nominal extraction is read at each corner with its capacitance scaled
+# as in set_parasitics, through the SPEF's capacitance unit.
 set platform_rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_rules
 write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+read_corner_spef $build_dir/6_final.spef
 
 # Worst slack, total negative slack and failing endpoints, in ns
 proc slack_summary {delay corner} {
@@ -85,7 +87,7 @@ proc slack_summary {delay corner} {
 }
 
 set summary [open $report_dir/6_final_summary.rpt w]
-puts $summary "routed design in func mode, parasitics extracted with the platform's rules at nominal RC, 5% derate"
+puts $summary "routed design in func mode, parasitics extracted with the platform's rules, capacitance scaled by corner, 5% derate"
 puts $summary ""
 puts $summary [format "%-8s %-6s %10s %10s %8s" check corner "worst ns" "total ns" failing]
 foreach delay {max min} check {setup hold} {

@@ -51,14 +51,16 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # Only the nets that repair touches are routed again. repair_design honours
 # Liberty's fanout limit of 8 only when it is set explicitly, and the margins
 # keep slew and capacitance inside their limits once the nets are routed and
-# extracted. Hold gets 0.1 ns of margin, because routed clocks have reached
-# some scan-chain and SRAM input pins later than estimated here.
+# extracted. Setup gets 0.1 ns of margin for the change from global-route
+# estimates to extracted wires. Hold gets 0.1 ns of margin, because routed
+# clocks have reached some scan-chain and SRAM input pins later than
+# estimated here.
 global_route -start_incremental
 set_max_fanout 8 [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -67,11 +69,14 @@ global_route -end_incremental -congestion_report_file $report_dir/5_route_conges
 
 # Vertical clock wires cannot cross the SRAMs, which block Metal1 to Metal4,
 # and some of them are routed again around a macro in the step above. Hold
-# is repaired once more on those routes.
+# is repaired once more on those routes. Legalizing the hold buffers can push
+# a neighbour 150 um away, so setup is repaired again first.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
