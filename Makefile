@@ -34,13 +34,14 @@ rom:
 # sign-off command, then the project's own checks. Every step runs even when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/candytuft_mf
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := four-state scan-shift gds-layers grid-current gated-flops multiplier-toggles power-ratio
 
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory layout views THREADS=$(THREADS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks THREADS=$(THREADS) \
 	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

@@ -116,13 +116,17 @@ proc route_details {} {
 route_details
 
 # Long nets can break the antenna rule again once routed. The diodes need
-# room, so the fill comes out for one more round of repair.
-if {[check_antennas] > 0} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  route_details
+# room, so the fill comes out for each round of repair, and the rounds go on
+# until the check is clean (three at most).
+proc repair_routed_antennas {} {
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    route_details
+  }
 }
+repair_routed_antennas
 
 write_stage 5_route
