@@ -96,6 +96,13 @@ def kit_models(build):
         return match.group(0) + assigns
 
     text = re.sub(r"^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", tie, text, flags=re.M)
+
+    # Flops and latches get 50 ps from clock to Q. In zero delay, a flop
+    # behind more clock buffers than its neighbour in the chain takes the
+    # neighbour's new value in the same step and a bit is lost.
+    text, delayed = re.subn(r"^(\s*)buf \(Q, int_fwire_IQ\);", r"\1buf #(0.05) (Q, int_fwire_IQ);", text, flags=re.M)
+    if delayed == 0:
+        raise CheckError(f"{cells}: no flop output found to delay")
     copy = build / "sg13g2_stdcell_untimed.v"
     copy.write_text(text)
     return [copy, udps]
