@@ -58,3 +58,13 @@ uncertainty unless a record says otherwise.
      - 0 router markers
      - 0.749 cells, 58.4% utilization
      - 46,782 placed
+   * - ``r05`` layout of the frozen RTL, full sign-off run
+     - RTL 0fbb48b, flow 86e1672
+     - GDS, full sign-off
+     - +0.027 (sign-off, max RC)
+     - 0
+     - −0.158 slow, −0.057 fast
+     - 0
+     - 0 (DRC deck), 1 antenna net
+     - 0.755 cells, 58.7% utilization
+     - 47,301 placed

@@ -7,50 +7,60 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Routed layout of the first pass](runs/images/r04_final_layout.png)
+![Routed layout of the frozen RTL](runs/images/r05_final_layout.png)
 
 ## Status
 
-The RTL, the reference model, the bench and the flow through placement are
-in and pass CI. A first pass through clock tree, routing and GDS (run r04)
-gave a routed GDS with no router DRC marker. The full sign-off run on it
-passes 21 checks, DRC and LVS among them, and misses slack, electrical,
-clock-pin slew, crossings, rtl, power, IR and record; those stand in
-`signoff/pending`. The block is **not
-signed off**, and the RTL is not frozen yet. Figures below name the run that
-gave them; the run records are in `runs/`.
+The RTL is frozen at commit 0fbb48b (specification, RTL freeze). Its
+layout (run r05) is routed to GDS with no DRC violation and passes LVS,
+gate-level simulation, equivalence, the rtl comparison, crossings, power
+and setup at every corner in both modes. The block is **not signed off**:
+the full sign-off run misses hold by up to 0.158 ns on 15 to 24 endpoints,
+clock-pin slew on 7 pins, one capacitance limit, the VSS drop (3.34%
+against 3%) and the antenna rule on one net. Each stands in
+`signoff/pending` with its figure and cause, and below under open items.
+Of the project's own checks, the power ratios miss both targets on the
+routed netlist (23.1% idle, 43.0% quarter load), because the clock tree
+keeps toggling when the engines are idle; the others pass.
+The figures name the run that gave them; the run records are in `runs/`.
+
+Flat timing across a hierarchy does not apply, because the block is signed
+off flat at one level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns at slow corner | routed: setup −0.441 ns (24 endpoints), hold −0.158 ns slow, −0.109 ns fast, sign-off extraction | r04, commit f5c22d6 |
-| Block interval | ≤ 6,000 cycles | 5,531 cycles | bench `throughput`, commit f5c22d6 |
-| Detection latency | ≤ 9,000 cycles | 7,430 cycles | bench `workload`, commit f5c22d6 |
-| Cells | about 32,000 | 36,083 synthesized (33,886 without buffers and ties), PEAK_DEPTH 4 | r02 |
-| Utilization | 53% in a 1.5:1 outline | 55.5% at placement, 58.4% routed, 2,118.2 × 1,402.4 µm core | r02, r04 |
-| Beam input, TREADY | 5.53 ns each way | met after routing: worst setup +1.164 ns (`s_axis_tvalid`), worst hold +0.022 ns (fast corner) | r04 |
-| Detection output | 3.4 ns each way | met after routing, every `m_axis` path positive at both corners | r04 |
-| Register port | 11.25 ns each way | met after routing, every `reg_` path positive at both corners | r04 |
-| Flops behind clock gates | ≥ 92% | 95.3% (4,792 of 5,028), placed netlist | `make gated-flops`, commit f5c22d6 |
-| Multiplier inputs | no toggles without a valid operation | 0 toggles outside valid cycles on all four multipliers | `make multiplier-toggles`, commit f5c22d6 |
-| Idle power | ≤ 15% of full load | 7.0%, estimate on the placed netlist, check fails its replay comparison | `make power-ratio`, commit f5c22d6 |
-| Quarter-load power | ≤ 40% of full load | 31.3%, same estimate | `make power-ratio`, commit f5c22d6 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, control draw passed | r03 |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r03 |
+| Clock | 8.51 ns at slow corner | setup met at every corner, worst +0.027 ns slow with maximum RC; hold −0.158 ns slow, −0.057 ns fast and typical (15 to 24 endpoints) | r05 sign-off |
+| Block interval | ≤ 6,000 cycles | 5,531 cycles | r05 sign-off, bench `throughput` |
+| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r05 sign-off, bench `workload` |
+| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4) | r05 sign-off |
+| Utilization | 53% in a 1.5:1 outline | outline at freeze 2,186.40 × 1,459.08 µm die, 2,166.24 × 1,436.40 µm core; layout 2,136.00 × 1,425.06 µm die, 55.5% placed, 58.7% routed | r05 |
+| Beam input, TREADY | 5.53 ns each way | met at every corner | r05 sign-off |
+| Detection output | 3.4 ns each way | met at every corner | r05 sign-off |
+| Register port | 11.25 ns each way | met at every corner | r05 sign-off |
+| Clock-pin slew | 150 ps at typical | 163 ps on 7 of 5,000 pins | r05 sign-off |
+| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r05, `gated-flops` |
+| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r05, `multiplier-toggles` |
+| Idle power | ≤ 15% of full load | 23.1% on the routed netlist (placed netlist, ideal clocks: 6.9%) | r05, `power-ratio` |
+| Quarter-load power | ≤ 40% of full load | 43.0% on the routed netlist (placed netlist: 31.3%) | r05, `power-ratio` |
+| Power | | 33.08 mW on the workload run, typical corner | r05 sign-off |
+| Static IR drop | 3% per rail | 2.33% VDD, 3.34% VSS | r05 sign-off |
+| Grid current density | DC limits of the technology LEF | worst 71.2% of its limit (a VSS Metal1 rail) | r05, `grid-current` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | r05 sign-off |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r05 sign-off |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model and script tests, bench with coverage and mutants on the sign-off tool, flow through placement with its checks, early sign-off on the placed database, floorplan check, power feed points |
-| `make signoff` | layout to GDS, hand-off views, the full sign-off run and the project's own checks, from a clean checkout |
+| `make signoff` | layout to GDS, hand-off views, the full sign-off run and the project's own checks, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make layout` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS under `build/` |
 | `make views` | LEF, Liberty, Verilog, SPEF, SDC and GDS for the chip in `build/views/` |
 | `make cases` | rewrites the bench cases from the reference model |
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
-it. It takes about 12 minutes on 6 threads. `build/` may be a link to a cache
+it. It takes about 12 minutes on 4 threads. `build/` may be a link to a cache
 folder, and every stage reruns when the content of its inputs changes.
 
 The project's own checks, beyond the sign-off command:
@@ -66,9 +76,8 @@ The project's own checks, beyond the sign-off command:
 | `power-ratio` | idle and quarter-load standard-cell power against full load, typical corner |
 | `check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan chains |
 
-Flat timing across a hierarchy does not apply, because the block is signed
-off flat at one level. The SDC sets no slew limit on clock paths, so no own
-clock-slew check is needed.
+The SDC sets no slew limit on clock paths, so no own clock-slew check is
+needed; the sign-off command holds clock-pin slew to 150 ps at typical.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
@@ -86,20 +95,39 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of the full sign-off run stands in `signoff/pending` with its
-figure: setup and hold slack after routing, slew, capacitance and fanout,
-clock-pin slew behind wide clock gates, and the crossings, power and IR
-checks that the first run could not judge. Beyond those:
+Every miss of the r05 sign-off run stands in `signoff/pending`:
 
+- Hold misses of up to 0.158 ns, mostly write data into inverse_bank1,
+  whose routed clock arrives later than the global-route estimate that the
+  last hold repair used. The fix is a repair on the routed extraction; an
+  ECO of that kind did not complete (run record r05), so the flow has none.
+- Clock-pin slew of 163 ps at typical on 7 pins behind slew buffers, and
+  one pin over its capacitance limit (303.2 fF against 300).
+- The VSS drop of 3.34% at the west end of the forward engine strip, with
+  the chip's TopMetal2 straps at the pitch assumed in the integration notes.
+  The block's straps need a closer pitch there.
+- One net over the antenna ratio in the r05 layout. The routing stage now
+  repeats its antenna repair until clean, which a later run showed to reach
+  zero, but that layout has not been signed off.
+
+Beyond those:
+
+- The power ratios miss on the routed netlist: idle 23.1% of full load
+  (target 15%) and quarter load 43.0% (target 40%), measured at the typical
+  corner with the sign-off extraction. In the idle window 85% of the
+  standard-cell power (6.9 of 8.1 mW) is in the clock tree: the chain of
+  buffers that sets the registers 0.75 ns after the SRAM clocks, the tree
+  above the clock gates, and the balance buffers, which sit at the gates'
+  clock pins. The placed netlist with ideal clocks gave 6.9% and 31.3%. The
+  fix is a tree with the balance delay behind the gates and a smaller
+  always-on trunk.
 - The locked planned size of 64,000 cells is twice the requirements'
   estimate of about 32,000, so the size check is looser than the plan. The
   count is compared with 32,000 here.
-- The power-ratio script replays the bench's port activity on the netlist,
-  and the replay differs from the RTL in a few cycles of the quarter and
-  full windows, so the check fails although both ratios are within target.
-- Four mutants over all modules and two in control logic survive
-  (run record r03).
-- IR drop and grid current density are not measured yet, nor are the power
-  ratios on the routed netlist.
+- Four mutants over all modules and two in control logic survive; the
+  bench's limitations in `tb/README.rst` give the reason for each.
+- The r05 run was made on a copy of the tree with the flow of commit
+  86e1672. `make signoff` from this commit repeats the antenna repair and
+  builds no ECO stage, so its layout differs slightly from r05.
 - The hand-off views have a make target but have not been built from a
   signed-off layout.
