@@ -84,8 +84,10 @@ First round
        inputs, in the cell budget.
      - Post-CTS hold report on every SRAM input at the slow and fast
        corners (run r04: SRAM clocks 0.68 to 0.91 ns early, 230 delay cells,
-       3 pins short at the slow corner and 14 at the fast corner, listed as
-       open).
+       3 pins short at the slow corner and 14 at the fast corner; run r05:
+       0.70 to 0.83 ns early, 422 delay cells, every pin holding after the
+       tree with at least 0.050 ns, but up to 0.158 ns short after routing,
+       listed as open).
 
 Second round
 ------------
@@ -136,7 +138,9 @@ Second round
        already issued completes with its own address.
      - Recovery and removal of the synchronized reset are timed by static
        timing, and the crossing check holds the raw reset to the
-       synchronizer alone. Zero-delay simulation cannot show this case.
+       synchronizer alone (run r05: recovery +3.67 ns and removal +0.11 ns
+       at worst, crossings passing). Zero-delay simulation cannot show this
+       case.
    * - A register request held through a core reset is performed after it
        with the cleared replica address, so replica word 0 is overwritten.
      - medium
