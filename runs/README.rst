@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record here. Figures are from the slow
+Each run that decided something has a record here. ``signoff.csv`` holds
+the main figures of r05 as the sign-off command wrote them with
+``--record``; later runs must stay within 2% of it. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
 

@@ -126,8 +126,10 @@ Beyond those:
   count is compared with 32,000 here.
 - Four mutants over all modules and two in control logic survive; the
   bench's limitations in `tb/README.rst` give the reason for each.
-- The r05 run was made on a copy of the tree with the flow of commit
-  86e1672. `make signoff` from this commit repeats the antenna repair and
-  builds no ECO stage, so its layout differs slightly from r05.
+- The r05 run was made stage by stage on a copy of the tree with the flow
+  of commit 86e1672, not by one `make signoff` from a clean checkout.
+  `make signoff` from this commit repeats the antenna repair and builds no
+  ECO stage, so its layout differs slightly from r05, and it has not yet
+  been run end to end.
 - The hand-off views have a make target but have not been built from a
   signed-off layout.
