@@ -70,3 +70,13 @@ uncertainty unless a record says otherwise.
      - 0 (DRC deck), 1 antenna net
      - 0.755 cells, 58.7% utilization
      - 47,301 placed
+   * - ``r06`` routing with repeated antenna repair, partial sign-off
+     - 014672f
+     - GDS; antenna, routing, slack, clocks, electrical
+     - +0.027 (sign-off, max RC)
+     - 0
+     - −0.158 slow, −0.057 fast
+     - 0
+     - 0 router markers, antenna clean; deck not run
+     - 0.755 cells, 58.7% utilization
+     - 47,302 placed

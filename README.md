@@ -17,12 +17,15 @@ gate-level simulation, equivalence, the rtl comparison, crossings, power
 and setup at every corner in both modes. The block is **not signed off**:
 the full sign-off run misses hold by up to 0.158 ns on 15 to 24 endpoints,
 clock-pin slew on 7 pins, one capacitance limit, the VSS drop (3.34%
-against 3%) and the antenna rule on one net. Each stands in
+against 3%) and the antenna rule on one net, which the routing stage now
+repairs (run r06). Each open miss stands in
 `signoff/pending` with its figure and cause, and below under open items.
 Of the project's own checks, the power ratios miss both targets on the
 routed netlist (23.1% idle, 43.0% quarter load), because the clock tree
 keeps toggling when the engines are idle; the others pass.
-The figures name the run that gave them; the run records are in `runs/`.
+The figures name the run that gave them: r05 (RTL of commit 0fbb48b,
+flow of commit 86e1672) and r06 (commit 014672f). The run records are in
+`runs/`.
 
 Flat timing across a hierarchy does not apply, because the block is signed
 off flat at one level.
@@ -106,9 +109,10 @@ Every miss of the r05 sign-off run stands in `signoff/pending`:
 - The VSS drop of 3.34% at the west end of the forward engine strip, with
   the chip's TopMetal2 straps at the pitch assumed in the integration notes.
   The block's straps need a closer pitch there.
-- One net over the antenna ratio in the r05 layout. The routing stage now
-  repeats its antenna repair until clean, which a later run showed to reach
-  zero, but that layout has not been signed off.
+- One net was over the antenna ratio in the r05 layout. The routing stage
+  now repeats its antenna repair until clean, and the layout it gives
+  passes the antenna check (run r06, a partial sign-off run; DRC and LVS
+  were not rerun on it).
 
 Beyond those:
 
@@ -129,7 +133,7 @@ Beyond those:
 - The r05 run was made stage by stage on a copy of the tree with the flow
   of commit 86e1672, not by one `make signoff` from a clean checkout.
   `make signoff` from this commit repeats the antenna repair and builds no
-  ECO stage, so its layout differs slightly from r05, and it has not yet
-  been run end to end.
+  ECO stage, which gives the r06 layout, and it has not yet been run end to
+  end.
 - The hand-off views have a make target but have not been built from a
   signed-off layout.
