@@ -98,7 +98,8 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of the r05 sign-off run stands in `signoff/pending`:
+The misses of the r05 sign-off run, each in `signoff/pending` but the antenna
+one that r06 mends:
 
 - Hold misses of up to 0.158 ns, mostly write data into inverse_bank1,
   whose routed clock arrives later than the global-route estimate that the
