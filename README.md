@@ -136,5 +136,6 @@ Beyond those:
   `make signoff` from this commit repeats the antenna repair and builds no
   ECO stage, which gives the r06 layout, and it has not yet been run end to
   end.
-- The hand-off views have a make target but have not been built from a
-  signed-off layout.
+- The hand-off views (`make views`) were built from the r06 layout, each
+  corner's Liberty in a session of its own (slow, typical, fast). They are
+  not from a signed-off layout and are not part of the repository.
