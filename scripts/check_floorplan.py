@@ -11,6 +11,7 @@ from pathlib import Path
 # Targets from the specification (Floorplan, Sizes, Power grid, Modes).
 TARGET_UTILIZATION = 0.53
 TARGET_ASPECT = 1.5
+TARGET_DIE = (2186.40, 1459.08)
 MIN_HALO = 40.0
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -40,7 +41,10 @@ ARRANGEMENT = {
 
 # Placement repair adds buffers to the synthesized area that sized the core.
 # More than 3 points above the target means the outline has to be redone.
+# The clock tree and hold repair add a few points more by routing.
 UTILIZATION_TOLERANCE = 0.03
+ROUTED_GROWTH = 0.04
+FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_\d+$")
 ASPECT_TOLERANCE = 0.01
 
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -183,10 +187,9 @@ def check_settings(settings, report):
             raise CheckError(f"settings: {name} is missing")
         return settings[name]
 
-    report.check(abs(float(value("core_utilization")) - TARGET_UTILIZATION) < 1e-9,
-                 f"core utilization setting {value('core_utilization')} (target {TARGET_UTILIZATION})")
-    report.check(abs(float(value("core_aspect")) - TARGET_ASPECT) < 1e-9,
-                 f"aspect setting {value('core_aspect')} (target {TARGET_ASPECT})")
+    die = (float(value("die_width")), float(value("die_height")))
+    report.check(all(abs(a - b) < 1e-6 for a, b in zip(die, TARGET_DIE)),
+                 f"die setting {die[0]:.2f} x {die[1]:.2f} um (target {TARGET_DIE[0]:.2f} x {TARGET_DIE[1]:.2f})")
     report.check(float(value("macro_halo")) >= MIN_HALO, f"macro halo {value('macro_halo')} um (at least {MIN_HALO})")
     report.check(value("max_routing_layer") == TOP_SIGNAL_LAYER and value("min_routing_layer") in METAL_ORDER[:5],
                  f"signal layers {value('min_routing_layer')} to {value('max_routing_layer')} (up to {TOP_SIGNAL_LAYER})")
@@ -234,7 +237,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_layout(settings, design, masters, sites, report):
+def check_layout(settings, design, masters, sites, report, routed=False):
     die = design["die"]
     margin_x = float(settings["core_margin_x"])
     margin_y = float(settings["core_margin_y"])
@@ -243,7 +246,9 @@ def check_layout(settings, design, masters, sites, report):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_width / die_height
     report.check(abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
-                 f"outline {die_width:.1f} x {die_height:.1f} um, aspect {aspect:.3f}")
+                 f"outline {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
+    report.check(all(abs(a - b) < 0.005 for a, b in zip((die_width, die_height), TARGET_DIE)),
+                 f"die {die_width:.2f} x {die_height:.2f} um (fixed at RTL freeze: {TARGET_DIE[0]:.2f} x {TARGET_DIE[1]:.2f})")
 
     # utilization
     cell_area = macro_area = 0.0
@@ -258,13 +263,16 @@ def check_layout(settings, design, masters, sites, report):
         boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
         if master["block"]:
             macro_area += width * height
-        else:
+        elif not FILL_MASTERS.match(component["master"]):
             cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
-    report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization {100 * utilization:.1f}% (target {100 * TARGET_UTILIZATION:.0f}% "
-                 f"within {100 * UTILIZATION_TOLERANCE:.0f} points)")
+    stage = "routed" if routed else "placed"
+    high = UTILIZATION_TOLERANCE + (ROUTED_GROWTH if routed else 0.0)
+    report.check(-UTILIZATION_TOLERANCE <= utilization - TARGET_UTILIZATION <= high,
+                 f"{stage} utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                 f"core {core_area:.0f} um2; target {100 * TARGET_UTILIZATION:.0f}%, "
+                 f"{100 * UTILIZATION_TOLERANCE:.0f} points below to {100 * high:.0f} above)")
 
     # macros
     macros = {}
@@ -448,6 +456,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the routed design, fill cells left out")
     args = parser.parse_args()
 
     report = Report()
@@ -456,7 +465,7 @@ def main():
         masters, sites = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
         check_settings(settings, report)
-        check_layout(settings, design, masters, sites, report)
+        check_layout(settings, design, masters, sites, report, args.routed)
         check_scan(design, report)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"ERROR {error}")

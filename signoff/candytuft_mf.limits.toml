@@ -66,3 +66,15 @@ max = 6000
 [[goal]]
 figure = "bench_detection_latency_cycles"
 max = 9000
+
+# Outline fixed at RTL freeze: die 2,186.40 x 1,459.08 um, 53% utilization, 1.5:1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 3189000
+max = 3191300
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

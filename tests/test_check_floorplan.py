@@ -15,7 +15,7 @@ import check_floorplan  # noqa: E402
 SETTINGS = ROOT / "flow" / "scripts" / "settings.tcl"
 BAD_SETTINGS = ROOT / "tests" / "cases" / "floorplan_bad" / "settings.tcl"
 FLOP = "sg13g2_sdfrbpq_1"
-CELL_AREA = 560000.0
+UTILIZATION = 0.53
 SCALE = 1000
 
 
@@ -36,7 +36,6 @@ def write_layout(path):
     margin_y = float(settings["core_margin_y"])
     halo = float(settings["macro_halo"])
     gap = float(settings["macro_gap"])
-    aspect = float(settings["core_aspect"])
 
     arrangement = {}
     for name, value in settings.items():
@@ -46,16 +45,13 @@ def write_layout(path):
             "forward": "RM_IHPSG13_2P_256x32_c2_bm_bist", "inverse": "RM_IHPSG13_2P_256x32_c2_bm_bist"}
     master_of = {wrapper: sram[wrapper.split("_")[0].rstrip("01")] for wrapper in arrangement}
 
-    # outline, as the floorplan stage derives it
-    flops = int(CELL_AREA / (flop_width * row_height))
-    macro_area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m in master_of.values())
-    target = (flops * flop_width * row_height + macro_area) / float(settings["core_utilization"])
-    a, b, c = 1 / aspect, -2 * (margin_y + margin_x / aspect), 4 * margin_x * margin_y - target
-    die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = round((die_width - 2 * margin_x) / site_width) * site_width
-    core_height = round((die_width / aspect - 2 * margin_y) / row_height) * row_height
-    die = (0, 0, core_width + 2 * margin_x, core_height + 2 * margin_y)
+    # outline from the settings, filled with flops to the target utilization
+    die_width, die_height = float(settings["die_width"]), float(settings["die_height"])
+    core_width, core_height = die_width - 2 * margin_x, die_height - 2 * margin_y
+    die = (0, 0, die_width, die_height)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
+    macro_area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m in master_of.values())
+    flops = int((UTILIZATION * core_width * core_height - macro_area) / (flop_width * row_height))
 
     def size(wrapper):
         return masters[master_of[wrapper]]["size"]
@@ -176,6 +172,7 @@ def test_good_layout_passes(good_layout):
 def test_bad_settings_fail(good_layout):
     code, output = run_check(BAD_SETTINGS, good_layout)
     assert code == 1, output
+    assert re.search(r"^FAIL  die setting 2136.00 x 1425.06 um", output, re.M)
     assert re.search(r"^FAIL  overlap1 arranged west north lower R0", output, re.M)
     assert re.search(r"^FAIL  supply layers .*TopMetal2", output, re.M)
     assert re.search(r"^FAIL  no setting uses the chip's TopMetal2", output, re.M)

@@ -35,8 +35,8 @@ if {$plain_flops > 0} {
 }
 
 # outline
-# The core holds the cells and macros at the target utilization, and the die
-# around it is a 1.5:1 rectangle. Widths snap to sites and heights to rows.
+# The outline was fixed at RTL freeze from the placed area at 53%
+# utilization in a 1.5:1 die (specification, RTL freeze).
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -50,22 +50,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# die width w from (w - 2 margin_x) (w / aspect - 2 margin_y) = core area
-set a [expr {1.0 / $core_aspect}]
-set b [expr {-2.0 * ($core_margin_y + $core_margin_x / $core_aspect)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($die_width - 2.0 * $core_margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / $core_aspect - 2.0 * $core_margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
 set core_left $core_margin_x
 set core_bottom $core_margin_y
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
-utl::info FLW 12 [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+set core_right [expr {$die_width - $core_margin_x}]
+set core_top [expr {$die_height - $core_margin_y}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+utl::info FLW 12 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site CoreSite \

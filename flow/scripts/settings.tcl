@@ -2,8 +2,8 @@
 # One "set name value" per line, so that the check can read it without Tcl.
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.5
+set die_width 2186.40
+set die_height 1459.08
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 40.0

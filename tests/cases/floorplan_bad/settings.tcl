@@ -1,9 +1,10 @@
 # Deliberately wrong copy of the flow settings, for the floorplan check test.
-# overlap1 turned to R0 (pins away from its strip) and a grid layer on TopMetal2.
+# The die of an earlier outline, overlap1 turned to R0 (pins away from its
+# strip) and a grid layer on TopMetal2.
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.5
+set die_width 2136.00
+set die_height 1425.06
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 40.0
