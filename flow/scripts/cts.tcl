@@ -66,9 +66,13 @@ foreach inst [$block getInsts] {
 
 # tree
 # Liberty allows a fanout of 8, on clock nets too, so leaves take 8 sinks.
+# The builder's own latency balancing is left out, because it puts its delay
+# buffers, of the root's size, ahead of the clock gates, where they toggle in
+# every idle cycle. The branches are balanced below, behind their gates. Only
+# the root is the largest buffer, since the tree toggles every cycle.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -repair_clock_nets
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -159,12 +163,14 @@ estimate_parasitics -placement
 
 # clock pin slew
 # Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
-# about 185 ps at the slow corner on these wires. Each driver whose register
-# clock pins see more than 0.17 ns at the slow corner is made a size larger.
+# about 185 ps at the slow corner on these wires. Routed leaf wires came out
+# longer than estimated here, and r05 still had 163 ps at typical behind
+# drivers that met 0.17 ns. Each driver whose register clock pins see more
+# than 0.15 ns at the slow corner is made a size larger.
 # A gate, or a largest buffer whose registers are spread so far that the wire
 # itself slows the edge, gets its registers split into two groups along the
 # wider side, each behind a buffer at its centre. Up to three rounds.
-set slow_clock_slew 0.17
+set slow_clock_slew 0.15
 set clock_slew_cells 0
 proc centre_of {pins} {
   set x 0.0
@@ -195,18 +201,31 @@ proc repair_clock_slew {} {
     if {[dict size $drivers] == 0} {
       break
     }
+    # Held buffers that grow are released first, and the estimate is renewed,
+    # because a status change leaves the parasitics stale for the resizer.
     set released {}
+    dict for {inst net} $drivers {
+      if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size < 16 &&
+          [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+      }
+    }
+    estimate_parasitics -placement
+    set split_nets {}
     dict for {inst net} $drivers {
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
-        if {[$inst getPlacementStatus] eq "FIRM"} {
-          $inst setPlacementStatus PLACED
-          lappend released $inst
-        }
         replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
         incr clock_slew_cells
-        continue
+      } else {
+        lappend split_nets $net
       }
+    }
+
+    # A resized cell leaves the estimate stale for insert_buffer.
+    estimate_parasitics -placement
+    foreach net $split_nets {
       set loads [loads_of $net]
       if {[llength $loads] < 2} {
         continue
@@ -248,10 +267,7 @@ proc mean {values} {
 
 # branches
 # A branch is a clock gate with every register below it, or the registers on
-# one leaf net outside the gates. Each is delayed as a whole at its entry:
-# the gate's clock pin, or the registers' clock pins on that net. Registers
-# spread wider than a leaf cluster are delayed one by one, because a single
-# buffer could not drive them with a sharp edge.
+# one net outside the gates. Each is delayed as a whole.
 proc walk_tree {net gate branches_name} {
   upvar $branches_name branches
   if {$net eq "NULL"} {
@@ -266,7 +282,7 @@ proc walk_tree {net gate branches_name} {
     } elseif {[is_clock_gate $inst]} {
       dict set branches [$inst findITerm CLK] {}
       walk_tree [[$inst findITerm GCLK] getNet] [$inst findITerm CLK] branches
-    } elseif {[string match sg13g2_buf* $master]} {
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
       walk_tree [[$inst findITerm X] getNet] $gate branches
     }
   }
@@ -275,10 +291,6 @@ proc walk_tree {net gate branches_name} {
   }
   if {$gate ne ""} {
     dict set branches $gate [concat [dict get $branches $gate] $registers]
-  } elseif {[spread_um $registers] > 60.0} {
-    foreach pin $registers {
-      dict set branches [list $pin] [list $pin]
-    }
   } else {
     dict set branches $registers $registers
   }
@@ -312,10 +324,10 @@ proc branch_arrival {registers} {
 # Gated branches come out of the tree up to 0.8 ns apart, because the builder
 # balances the gates only roughly. Every branch that is early is delayed by
 # one buffer a round until it is within 60 ps of the target, the mean arrival
-# of the latest tenth of the registers. A buffer that drives several registers
-# sits at their centre and is a size larger. The buffers are legalized every
-# round, because a stack of them at one spot spreads far enough to shift the
-# arrival.
+# of the latest tenth of the registers. A gated branch takes its delay behind
+# the gate, at the gate's output, so that it stops with the branch in idle
+# cycles. The cells are legalized every round, because a stack of them at
+# one spot spreads far enough to shift the arrival.
 set branches [clk_branches]
 set all {}
 dict for {entry registers} $branches {
@@ -324,22 +336,47 @@ dict for {entry registers} $branches {
 set all [lsort -real $all]
 set target [mean [lrange $all [expr {int(0.9 * [llength $all])}] end]]
 set balance_buffers 0
+
+# A delay cell costs less power than the chain of buffers it replaces. The
+# delays are those of the slow corner into a single buffer input.
+proc delay_cell {deficit} {
+  if {$deficit >= 0.55} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$deficit >= 0.3} {
+    return sg13g2_dlygate4sd2_1
+  } elseif {$deficit >= 0.2} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
+
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
   dict for {entry registers} [clk_branches] {
     if {$target - [branch_arrival $registers] < 0.06} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $entry {
-      lassign [[$pin getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x / double([llength $entry])}]
-      set y [expr {$y + $pin_y / double([llength $entry])}]
+    set deficit [expr {$target - [branch_arrival $registers]}]
+    set gate [[lindex $entry 0] getInst]
+    set driver [[[lindex $entry 0] getNet] getFirstOutput]
+    if {[is_clock_gate $gate]} {
+      set load_pins [loads_of [[$gate findITerm GCLK] getNet]]
+      lassign [$gate getLocation] x y
+      set cell [expr {[llength $load_pins] > 1 ? "sg13g2_buf_4" : [delay_cell $deficit]}]
+    } elseif {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] &&
+              [llength [loads_of [$driver getNet]]] == [llength $entry]} {
+      # Registers that have a leaf buffer of their own are delayed ahead of
+      # it, so that the buffer still drives their wire with a sharp edge.
+      set load_pins [list [[$driver getInst] findITerm A]]
+      lassign [[$driver getInst] getLocation] x y
+      set cell [delay_cell $deficit]
+    } else {
+      set load_pins $entry
+      lassign [centre_of $entry] x y
+      set cell [expr {[llength $entry] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
     }
-    set cell [expr {[llength $entry] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
     set name balance_${round}_$balance_buffers
-    insert_buffer -buffer_cell $cell -load_pins [lmap pin $entry {sta_pin $pin}] \
+    insert_buffer -buffer_cell $cell -load_pins [lmap pin $load_pins {sta_pin $pin}] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name $name -net_name ${name}_clk
     incr inserted
@@ -401,6 +438,32 @@ set taps {}
 tree_taps [[$block findBTerm clk] getNet] taps
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 
+# A tap whose wire would have to pass a macro is left out, because the
+# router takes such a wire around the macro and the clock then arrives later
+# than estimated here.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+proc crosses_macro {x1 y1 x2 y2} {
+  global macro_boxes
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box $macro_boxes {
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    if {$low_x < $box_x2 && $box_x1 < $high_x && $low_y < $box_y2 && $box_y1 < $high_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
 dict for {inst pins} $sram_clock_pins {
   set x 0.0
   set y 0.0
@@ -441,7 +504,7 @@ dict for {inst pins} $sram_clock_pins {
       }
       lassign [location_um $driver] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $buffer_y)}]
-      if {$distance > 500.0} {
+      if {$distance > 500.0 || [crosses_macro $driver_x $driver_y $x $buffer_y]} {
         continue
       }
       set estimate [expr {[arrival $driver] + $buffer_delay + $per_um * $distance}]
@@ -451,6 +514,9 @@ dict for {inst pins} $sram_clock_pins {
         set best_error $error
         set best_estimate $estimate
       }
+    }
+    if {$best eq ""} {
+      utl::error FLW 55 "no clock tree net within reach of [$inst getName] without crossing a macro"
     }
     if {$tap_net ne "NULL"} {
       [$buffer findITerm A] disconnect

@@ -25,10 +25,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps run along the rails, so each one must lie on a rail of its
 # own net. VSS is placed five rows above VDD for that, because rails alternate
 # row by row. Without a Metal1 connection under them, pdngen leaves the rails
-# near the straps unconnected. The cut count is kept small, because a via
-# stack along the whole strap would wall off Metal2 to Metal4.
+# near the straps unconnected.
+# pdngen makes that connection as one via over the whole overlap, and the
+# TopMetal1 stacks on such a rail stop at the strap. A cut limit would put
+# every cut in the middle of the rail, and a full via array would wall off
+# Metal2 to Metal4. Split cuts give one single-cut stack every 37.8 um
+# (ten rows) with small landing pads, which ties the rail along its length.
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 16.9 -pitch 75.6 -offset 18.9 -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 37.8 Metal3 37.8 Metal4 37.8}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid

@@ -19,7 +19,7 @@ proc hold_tree {net} {
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    if {[$pin isInputSignal] && ([string match sg13g2_buf* $master] || $master eq "sg13g2_slgcp_1") &&
+    if {[$pin isInputSignal] && ([regexp {^sg13g2_(buf|dlygate)} $master] || $master eq "sg13g2_slgcp_1") &&
         [$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus FIRM
       foreach output [$inst getITerms] {
@@ -55,6 +55,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # estimates to extracted wires. Hold gets 0.1 ns of margin, because routed
 # clocks have reached some scan-chain and SRAM input pins later than
 # estimated here.
+# SRAM inputs
+# The routed SRAM clocks have come out later than their global-route
+# estimate, so hold at the macros' inputs is repaired with 0.15 ns more. A
+# pin's uncertainty replaces the clock's 0.05 ns there.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.2 $sram_clock_pins
+
 global_route -start_incremental
 set_max_fanout 8 [current_design]
 unset_case_analysis [get_ports scan_en]
