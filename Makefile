@@ -30,20 +30,23 @@ cases:
 rom:
 	$(PYTHON) scripts/gen_twiddle_rom.py
 
-# Full sign-off from a clean checkout: layout to GDS, hand-off views, the
-# sign-off command, then the project's own checks. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# Full sign-off from a clean checkout: layout to GDS, the sign-off command,
+# the project's own checks, then the hand-off views, which collect the power
+# reports of the checks. Every step runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_OUT := build/signoff/candytuft_mf
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := four-state scan-shift gds-layers grid-current gated-flops multiplier-toggles power-ratio
+OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift gds-layers grid-current gated-flops multiplier-toggles power-ratio
 
 .PHONY: signoff own-checks
 signoff:
-	$(MAKE) --no-print-directory layout views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory layout THREADS=$(THREADS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks THREADS=$(THREADS) \
 	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views THREADS=$(THREADS) \
+	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

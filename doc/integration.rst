@@ -7,104 +7,385 @@ its own beamformer stream, tracker stream and register port. This page gives
 what the chip needs to place, supply, clock and time the block. The ports and
 registers are in the interface description.
 
+Figures come from layout runs and change with every new layout. Each table
+therefore has a Run column, and the figures of one run are replaced together.
+Run r05 is the layout of the frozen RTL with the full sign-off run. Run r06
+is the same placement and clock tree routed again with repeated antenna
+repair, and the hand-off views described here were built from it. Where a
+figure can be read from a view, the view is named.
+
 Views
 -----
+
+``make views`` writes the views from the final database of the layout into
+``build/views/``. They are build products and are not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
+     - File
+     - Content
    * - GDS
-     - layout with the eight SRAM macros merged
+     - ``candytuft_mf.gds``
+     - layout with the kit's cell and SRAM layouts merged
    * - LEF
-     - abstract with pins and obstructions on Metal1 to TopMetal1
+     - ``candytuft_mf.lef``
+     - abstract with signal pins, TopMetal1 supply pins and obstructions on
+       Metal1 to TopMetal1
+   * - Verilog
+     - ``candytuft_mf.v``
+     - final netlist with scan stitched, fill cells left out
+   * - Verilog with supplies
+     - ``candytuft_mf_pg.v``
+     - the same netlist with VDD and VSS on every cell, for the chip's LVS
    * - Liberty
-     - timing views at the slow, typical and fast corners
-   * - Verilog netlist
-     - final netlist with scan stitched
+     - ``candytuft_mf_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of mode ``func`` at each corner
    * - SPEF
+     - ``candytuft_mf_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the final layout at each corner
    * - SDC
-     - the block's constraints for modes ``func`` and ``shift``
+     - ``candytuft_mf_func_CORNER.sdc``, ``candytuft_mf_shift_CORNER.sdc``
+     - the block's constraints for each mode and corner, standing alone
+   * - Power
+     - ``power/summary.txt`` and the reports beside it
+     - standard-cell and macro power at idle, quarter and full load, and the
+       share of flops behind clock gates
 
-The views are built by the repository's make targets from the routed
-database. Until the block is signed off they carry the status given in the
-README.
+The corners are slow (1.08 V, 125 °C), typical (1.2 V, 25 °C) and fast
+(1.32 V, −40 °C for the cells and −55 °C for the SRAMs, whose fast view the
+kit gives at that temperature). Each Liberty view is written in an OpenROAD
+run of its own, because with several corners loaded the fast view takes the
+slow clock-to-output.
 
-Outline and pins
-----------------
+The block's own SDC measures its port budgets from the mean clock arrival at
+its registers, which needs the sign-off installation. The chip has none, so
+``make views`` writes each budget as a figure from the clock source,
+resolved on this layout at each corner, and the first line of every such
+file names its generator. The figure is the budget plus the clock arrival at
+the reference register for an input, and the budget minus that arrival for
+an output. For example, at the slow corner of r06 the ``clk`` reference pin
+is reached 2.2213 ns early and 2.4551 ns late, so the beam input's 5.53 ns
+becomes ``-max 7.9851`` and its 0 ns becomes ``-min 2.2213``. The figures
+differ by corner, so each corner has its own SDC.
 
-The outline is a 1.5:1 rectangle, fixed at RTL freeze from the placed area
-at 53% utilization. Pins are on three edges:
+``make views`` checks the views it writes:
+
+- A budget in the block's SDC that is not a plain figure, or a line that
+  still needs the sign-off installation, stops the build.
+- Every standalone SDC is read in a new OpenROAD run on the layout, and the
+  worst setup and hold slack at each of the 200 data ports must equal, to
+  0.5 ps, what the block's own SDC gives (``reports/ports_MODE_CORNER_*``).
+- Each Liberty view is read in OpenSTA with the kit's cells, linked as the
+  one instance of a netlist with the Verilog view's ports, and timed with
+  its corner's SDC. The check fails if a view does not load or link, if the
+  SDC names a port the view lacks, or if a port group is timed in the
+  netlist and not in the view (``reports/ports_func_CORNER_liberty.rpt``).
+- The power summary fails if a report is missing or older than the
+  database.
+
+``make views-selftest`` runs each of these checks once on a bad input and
+expects each to fail with its own message.
+
+Outline and placement
+---------------------
+
+The outline is a 1.5:1 rectangle with its origin at the lower left corner.
+The LEF view gives its size. The block is placed in R0, MX, MY or R180. It
+must not be turned by 90°, because its TopMetal1 supply straps run north to
+south and are fed only where the chip's TopMetal2 straps cross them at right
+angles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - West
-     - ``s_axis_*``, beside the loader strip
-   * - East
-     - ``m_axis_*``, beside the output register slice
-   * - South
-     - ``clk``, ``cpu_clk``, ``rst_n``, ``cpu_rst_n``, ``reg_*``, ``scan_*``
-       (in the east part of the edge, because the south macros stand on
-       the core edge)
+   * - Figure
+     - Value
+     - Run
+   * - Die (LEF ``SIZE``)
+     - 2,136.00 × 1,425.06 µm
+     - r06
+   * - Die for the next layout, fixed at RTL freeze
+     - 2,186.40 × 1,459.08 µm
+     - specification, RTL freeze
+   * - Core margins
+     - 10.08 µm west and east, 11.34 µm south and north
+     - r06
 
-Signal pins are on Metal2 (south) and Metal3 (west and east). The north edge
-has no pins.
+The block uses Metal1 to TopMetal1 over its whole outline, and the chip
+routes over it only on TopMetal2. The LEF view's obstructions stop at
+y = 1,414.35 µm, where the block's highest shape ends, which leaves a strip
+of 10.71 µm along the north edge unobstructed. The chip must still keep its
+routing on Metal1 to TopMetal1 out of that strip. The block asks for no
+placement halo of its own, because its rows stop at the core margins. The
+chip keeps room in front of the west, east and south pin ranges to reach the
+pins on their layers.
+
+Pins
+----
+
+Signal pins lie on three edges, in the positions that the LEF view gives. A
+position is the pin's centre, measured along its edge from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (µm)
+     - Run
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - west, beside the loader strip
+     - Metal3
+     - y = 893.34 to 924.42
+     - r06
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - east, beside the output register slice
+     - Metal3
+     - y = 685.02 to 740.46
+     - r06
+   * - ``reg_*``, ``scan_in``, ``scan_out``
+     - south, east of the macros
+     - Metal2
+     - x = 1,739.04 to 1,831.20
+     - r06
+   * - ``clk``
+     - south
+     - Metal2
+     - x = 1,823.52
+     - r06
+   * - ``cpu_clk``
+     - south
+     - Metal2
+     - x = 1,781.28
+     - r06
+   * - ``rst_n``, ``cpu_rst_n``
+     - south
+     - Metal2
+     - x = 1,758.24 and 1,740.00
+     - r06
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - Metal2
+     - x = 1,804.32 and 1,820.64
+     - r06
+
+The north edge has no pins. Every signal port has a buffer inside the block,
+and the SDC times it with an sg13g2_buf_4 driver outside and a load of
+10 fF.
 
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, running north
-to south across the whole core. TopMetal2 is not used inside the block and
-belongs to the chip. The chip feeds the block where its own TopMetal2 straps
-cross the TopMetal1 straps.
+The block has one supply, VDD and VSS. Its supply pins are vertical
+TopMetal1 straps across the whole core, given in the LEF view as the ports
+of VDD and VSS. The SRAM array supply is joined to VDD inside the block.
+TopMetal2 is not used in the block and belongs to the chip.
 
-For the block's IR drop analysis we assume horizontal TopMetal2 straps every
-100 µm, alternating VDD and VSS, with the first VDD strap 50 µm above the
-block's lower die edge. Each net then has a strap every 200 µm, and a feed
-point at every crossing gives 196 points per net over its 28 TopMetal1
-straps. The chip may shift this pattern. A coarser TopMetal2 pitch must be
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - TopMetal1 straps
+     - 28 VDD and 28 VSS, 2.2 µm wide
+     - r06
+   * - Pitch of each net
+     - 75.6 µm
+     - r06
+   * - First strap centres
+     - VDD at x = 23.68 µm, VSS at x = 61.48 µm
+     - r06
+   * - Strap length
+     - y = 11.12 to about 1,414 µm
+     - r06
+
+The chip feeds the block where its TopMetal2 straps cross these. For the
+block's IR drop analysis we assume horizontal TopMetal2 straps every 100 µm,
+alternating VDD and VSS, with the first VDD strap 50 µm above the block's
+lower die edge. Each net then has a strap every 200 µm, and a feed point at
+every crossing gives 196 points per net over its 28 straps. The chip may
+shift this pattern. A coarser TopMetal2 pitch must be
 checked again with the block's grid.
 
-The block's static IR drop limit is 3% per rail from the feed points to the
-cells. The chip's own drop from its pads to the TopMetal2 straps comes on
-top of that, because the drops of the levels add, so the chip budgets its
-grid to the remainder of its total.
+The block's share of the static drop is 3% of the supply on each rail, from
+the feed points to the cells. The drops of the levels add, so the chip
+budgets its own grid, from the pads to its TopMetal2 straps, to the
+remainder of its total.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured
+     - Run
+   * - VDD
+     - 3% (36 mV)
+     - 2.33%
+     - r05 sign-off, workload power 33.08 mW
+   * - VSS
+     - 3% (36 mV)
+     - 3.34% (40.1 mV), at the west end of the forward engine strip
+     - r05 sign-off, workload power 33.08 mW
+
+The VSS drop exceeds the block's share by 4.1 mV. The block's own straps
+need a closer pitch at the west end of the forward engine strip (near
+x = 135 µm, y = 427 µm), which a later layout must bring.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Requirement
+     - Period in ``func``
+     - Period in ``shift``
    * - ``clk``
-     - 8.51 ns in ``func``, 40 ns in ``shift``
+     - 8.51 ns
+     - 40 ns
    * - ``cpu_clk``
-     - 25 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
-   * - ``rst_n``
-     - asserted asynchronously, low for at least 4 ``clk`` cycles with
-       ``clk`` running
-   * - ``cpu_rst_n``
-     - asserted asynchronously, low for at least 4 ``cpu_clk`` cycles with
-       ``cpu_clk`` running
-   * - ``scan_mode``, ``scan_en``
-     - held low in functional operation
+     - 25 ns, asynchronous to ``clk``
+     - 40 ns
 
 The two clocks need no phase relation. The block synchronizes every crossing
 itself, so the chip treats ``clk`` and ``cpu_clk`` as asynchronous.
 
+The clock trees start at the ``clk`` and ``cpu_clk`` pins. The table gives
+the arrival at the register clock pins, each pin taken midway between its
+early and late arrival (with the 5% derates), and the spread of those
+arrivals as skew. The SRAM clock pins are taken from the tree ahead of the
+registers on purpose and are listed apart. These figures are in
+``reports/clocks_CORNER.rpt`` of the views. The Liberty views give the
+shortest and longest path over all sinks, SRAM pins included, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin (rise
+shown).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Earliest register (ns)
+     - Latest register (ns)
+     - Skew (ns)
+     - Earliest SRAM pin (ns)
+     - Liberty min, max (ns)
+     - Run
+   * - ``clk``
+     - slow
+     - 2.338
+     - 2.069
+     - 2.968
+     - 0.899
+     - 1.397
+     - 1.118, 2.689
+     - r06
+   * - ``clk``
+     - typical
+     - 1.491
+     - 1.352
+     - 1.870
+     - 0.518
+     - 0.916
+     - 0.773, 1.726
+     - r06
+   * - ``clk``
+     - fast
+     - 1.022
+     - 0.929
+     - 1.278
+     - 0.349
+     - 0.646
+     - 0.569, 1.202
+     - r06
+   * - ``cpu_clk``
+     - slow
+     - 0.825
+     - 0.777
+     - 0.844
+     - 0.067
+     - none
+     - 0.669, 0.736
+     - r06
+   * - ``cpu_clk``
+     - typical
+     - 0.529
+     - 0.494
+     - 0.543
+     - 0.050
+     - none
+     - 0.429, 0.478
+     - r06
+   * - ``cpu_clk``
+     - fast
+     - 0.358
+     - 0.342
+     - 0.367
+     - 0.025
+     - none
+     - 0.303, 0.329
+     - r06
+
+``clk`` reaches 4,916 registers and 12 SRAM clock pins, ``cpu_clk`` 84
+registers. The Liberty views carry this latency in their arcs, so the chip
+times the block's ports from the ``clk`` and ``cpu_clk`` pins.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each goes through a
+two-flop synchronizer in its own domain, so each domain leaves reset on the
+second rising edge of its clock after the reset rises. ``scan_mode`` bypasses
+both synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clock that must run
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``clk``
+   * - ``cpu_rst_n``
+     - 4 ``cpu_clk`` cycles
+     - ``cpu_clk``
+
+At power-up the chip:
+
+1. holds ``scan_mode`` and ``scan_en`` low, and keeps them low in
+   functional operation,
+2. starts ``clk`` and ``cpu_clk``,
+3. holds ``rst_n`` and ``cpu_rst_n`` low for at least their minimum times,
+   with both clocks running,
+4. releases them in either order.
+
+A reset of one domain leaves the other running. A register access made while
+the core is in reset waits and completes after the core leaves reset. The
+interface description, section Resets, gives the behaviour at the ports.
+
+In ``func`` the SDC bounds each reset's wire to its synchronizer by one
+period of its clock and does not check hold on it. The Liberty views cannot
+carry that bound and time the resets by their setup arcs at the
+synchronizers instead.
+
 Port timing
 -----------
 
-Port budgets are given as delays outside the block, counted from the mean
-clock arrival at the block's registers, with a driver of sg13g2_buf_4 and a
-load of 10 fF:
+Port budgets are delays outside the block, counted from the mean clock
+arrival at the block's registers, with a driver of sg13g2_buf_4 and a load
+of 10 fF. Those of the beam input, the detection output and the register
+port are the specification's (section Timing). The scan ports get half a
+period in ``func``, and every data port gets 20 ns in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +398,257 @@ load of 10 fF:
      - 3.4 ns of ``clk``
    * - ``reg_*``
      - 11.25 ns of ``cpu_clk``
-   * - ``scan_*`` in ``shift``
-     - 20 ns
+   * - ``scan_in[0:6]``, ``scan_out[0:6]`` in ``func``
+     - 4.255 ns of ``clk``
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func``
+     - 12.5 ns of ``cpu_clk``
+   * - every data port in ``shift``
+     - 20 ns of its domain's clock
+
+The table gives the worst slack of each port group as the Liberty views
+give it, read back with the corner's standalone SDC. Every group meets its
+budget at every corner.
+
+.. list-table:: Port slack from the Liberty views, setup / hold (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``s_axis`` data, TLAST, TVALID
+     - 1.245 / 0.564
+     - 1.863 / 0.312
+     - 2.200 / 0.177
+     - r06
+   * - ``s_axis_tready``
+     - 1.311 / 1.142
+     - 1.839 / 0.695
+     - 2.131 / 0.458
+     - r06
+   * - ``m_axis`` data, TLAST, TVALID
+     - 4.156 / 0.344
+     - 4.415 / 0.217
+     - 4.550 / 0.138
+     - r06
+   * - ``m_axis_tready``
+     - 2.522 / 0.945
+     - 3.462 / 0.562
+     - 3.965 / 0.333
+     - r06
+   * - ``reg_*`` inputs
+     - 11.618 / 0.443
+     - 12.168 / 0.242
+     - 12.468 / 0.129
+     - r06
+   * - ``reg_ack``, ``reg_rdata``
+     - 12.253 / 0.389
+     - 12.545 / 0.224
+     - 12.708 / 0.131
+     - r06
+   * - ``scan_in[0:6]``
+     - 2.334 / 0.793
+     - 3.046 / 0.407
+     - 3.392 / 0.214
+     - r06
+   * - ``scan_out[0:6]``
+     - 2.243 / 0.563
+     - 2.947 / 0.328
+     - 3.356 / 0.193
+     - r06
+   * - ``scan_in[7]``
+     - 10.430 / 1.069
+     - 10.942 / 0.635
+     - 11.240 / 0.382
+     - r06
+   * - ``scan_out[7]``
+     - 10.889 / 0.673
+     - 11.237 / 0.374
+     - 11.417 / 0.231
+     - r06
+
+The same check times the netlist with the block's own SDC and the views'
+SPEF, as sign-off does, and compares. The Liberty views are more optimistic
+than the netlist at the inputs, and within 0.09 ns of it at the outputs:
+
+.. list-table:: Largest optimism of the Liberty views against the netlist (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Worst group
+     - Run
+   * - slow
+     - 0.117
+     - 0.227
+     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
+     - r06
+   * - typical
+     - 0.095
+     - 0.122
+     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
+     - r06
+   * - fast
+     - 0.080
+     - 0.067
+     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
+     - r06
+
+The optimism grows with the clock latency inside the block and is largest
+at the slow corner. On ``s_axis_tvalid`` at the slow corner, the view's
+setup arc for a rising input (−0.782 ns) comes within 0.02 ns of the
+netlist's path with the capture clock taken midway between early and late,
+and its hold arc for a falling input (0.920 ns) within 0.01 ns of the
+netlist's path with the early clock. The view thus appears to lose the 5%
+derate split on the block's own clock path, which the netlist timing keeps.
+
+So a top level timed with the Liberty views of r06 must keep 0.12 ns of setup and
+0.23 ns of hold margin at the block's inputs, or time the block flat with
+the Verilog view, the SPEF and the standalone SDC. The netlist's own slack
+at the ports is in ``reports/ports_func_CORNER_netlist.rpt``.
+
+The Liberty views were written from the standalone SDC without
+``set_driving_cell``, because the timing model would otherwise count the
+clock port's driving cell into every arc. The chip applies its own driver at
+the clock pins. The check applies the SDC's 5% derates to the views' arcs,
+as a top level applies its own.
 
 Scan
 ----
 
-Every flop is a scan flop. There are eight chains, stitched by location:
-chains 0 to 6 on ``clk`` and chain 7 on ``cpu_clk``. In ``shift`` both clocks
-run at 40 ns with ``scan_en`` and ``scan_mode`` high. ``scan_mode`` also
-bypasses the reset synchronizers, so the resets are controlled from their
-pins during test.
+Every flop is a scan flop. The chains are stitched by location after global
+placement, chains 0 to 6 on ``clk`` and chain 7 on ``cpu_clk``, so no chain
+crosses domains and no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Flops
+     - Run
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - 702 each
+     - r05 placement, kept in r06
+   * - 3, 6
+     - ``clk``
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - 703 each
+     - r05 placement, kept in r06
+   * - 7
+     - ``cpu_clk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 84
+     - r05 placement, kept in r06
+
+In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
+``scan_mode`` high. A full load then takes 703 cycles, 28.1 µs. Every clock
+gate is open in this mode, and ``scan_mode`` puts the resets under the
+control of their pins. The SDC of mode ``shift`` gives the tester's budgets.
+There is no Liberty view of this mode, so chip-level shift timing uses the
+Verilog view with the SPEF and the ``shift`` SDC.
+
+Power
+-----
+
+Power is measured at the typical corner on the routed netlist, with the
+activity of bench runs replayed on it, and splits standard cells from the
+SRAM macros. The idle run is 2,000 cycles after the register writes, the
+quarter-load and full-load runs are whole block intervals. The requirements
+ask for idle standard-cell power of at most 15% of full load, quarter load
+of at most 40%, and at least 92% of flops behind clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (mW)
+     - Macros (mW)
+     - Cells, share of full load
+     - Parasitics
+     - Run
+   * - idle
+     - 8.113
+     - 0.002
+     - 23.1% (target 15%)
+     - flow's extraction
+     - r06, ``power/summary.txt``
+   * - quarter load
+     - 15.064
+     - 0.767
+     - 43.0% (target 40%)
+     - flow's extraction
+     - r06, ``power/summary.txt``
+   * - full load
+     - 35.052
+     - 10.402
+     - 100%
+     - flow's extraction
+     - r06, ``power/summary.txt``
+   * - idle, quarter, full load
+     - 8.11, 15.06, 35.05
+     - not recorded
+     - 23.1%, 43.0%
+     - sign-off's typical extraction
+     - r05
+
+Both ratios miss their targets. In the idle run 85% of the standard-cell
+power (6.93 of 8.11 mW) is in the clock tree, which keeps toggling while the
+engines are idle. The replayed netlist matched the RTL's outputs in every
+compared cycle of all three runs (r06).
+
+4,764 of 5,000 flops (95.3%) are behind clock gates, against the target of
+92% (r06, ``power/summary.txt``). r05 gave the same 95.3%. The sign-off command's workload run
+gives 33.08 mW for the whole block at the typical corner (r05).
+
+Models and estimates
+--------------------
+
+The kit gives slow, typical and fast Liberty views of both SRAMs, so no
+timing figure here rests on a typical-only SRAM model. The power figures are
+typical only, for the cells and for the SRAMs.
+
+These figures rest on estimates:
+
+- The views' SPEF is the flow's nominal extraction, with wire capacitance
+  scaled by 1.12 at the slow corner and 0.88 at the fast one, as the flow
+  times them. Resistance is not scaled. The sign-off command extracts on its
+  own, and the r06 port slacks have not been compared with its run.
+- The r06 power figures use the flow's extraction (``6_final.spef``), because
+  no sign-off extraction of r06 was read for them. They agree with the r05
+  figures from sign-off's typical extraction to 0.01 mW.
+- The IR drop assumes the chip's TopMetal2 pattern given under Supply.
+- The Liberty views are optimistic at the inputs by the amounts in the table
+  under Port timing.
+
+Open items
+----------
+
+- The block is not signed off. The r05 sign-off run misses hold by up to
+  0.158 ns on 15 to 24 endpoints, clock-pin slew on 7 pins, one capacitance
+  limit and the VSS drop. The hold misses are on internal paths, not at the
+  ports.
+- The views come from r06, whose outline (2,136.00 × 1,425.06 µm) is smaller
+  than the outline fixed at RTL freeze. The next layout takes the frozen
+  outline, so every r06 figure here changes with it.
+- The Liberty views are optimistic at the inputs, as given under Port timing.
+- The Liberty views list VDD and VSS as plain input pins with no capacitance,
+  not as supply pins, as the timing model writes them.
+- The LEF view leaves a 10.71 µm strip along the north edge without
+  obstructions.
+- The power ratios miss their targets.
+- The power reports do not record which parasitics they were measured with.
+  The power summary names them only when ``FINAL_SPEF`` is given to
+  ``make views``, and r06 was measured with ``build/candytuft_mf/6_final.spef``.
+- ``make views`` collects the results of ``make power-ratio`` and
+  ``make gated-flops`` and fails without them, so those checks must run on
+  the final database first.

@@ -150,6 +150,10 @@ $(FLOW_BUILD)/reports/3_place_checks.ok: $(FLOW_BUILD)/stamps/checks.sha | flow-
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/scripts/settings.tcl --def $(FLOW_BUILD)/3_place.def
 
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(FLOW_BUILD)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/scripts/settings.tcl --def $(FLOW_BUILD)/6_final.def --routed
+
 # The placed-design checks are run once on deliberately bad inputs, and each
 # must fail with its own message.
 FLOW_SELFTEST := $(FLOW_BUILD)/selftest

@@ -131,6 +131,15 @@ def compare(report_dir):
             if ratio > target:
                 failures.append(f"{name} standard-cell power is {ratio:.3f} of full load, target {target:.2f}")
 
+    # clock network split, where the report has it
+    split_line = re.compile(r"^clock (trunk|gates|below gates|SRAM branches)\s+(\d+) cells\s+(\S+) W$")
+    for name in ("idle", "quarter", "full"):
+        parts = [split_line.match(line.strip()) for line in (report_dir / f"{name}.rpt").read_text().splitlines()]
+        parts = [part for part in parts if part]
+        if parts:
+            print(f"{name} clock network: " + ", ".join(
+                f"{part.group(1)} {1e3 * float(part.group(3)):.3f} mW ({part.group(2)} cells)" for part in parts))
+
     # netlist against RTL
     for name in ("idle", "quarter", "full"):
         replay_log = report_dir / f"{name}_replay.log"

@@ -25,3 +25,50 @@ read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 
 report_power -digits 6
+
+# clock network split
+# The tree is walked from the clock ports: cells up to the clock gates are
+# the trunk, cells behind a gate are below the gates, and the buffers that
+# feed the SRAM clock pins form the SRAM branches.
+set block [ord::get_db_block]
+set clock_power [dict create trunk 0.0 gates 0.0 "below gates" 0.0 "SRAM branches" 0.0]
+set clock_cells [dict create trunk 0 gates 0 "below gates" 0 "SRAM branches" 0]
+set visited [dict create]
+
+proc add_clock_power {inst part} {
+  global clock_power clock_cells
+  set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+  dict set clock_power $part [expr {[dict get $clock_power $part] + $power}]
+  dict incr clock_cells $part
+}
+
+proc walk_clock {net part} {
+  global visited
+  if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+    return
+  }
+  dict set visited [$net getName] 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      add_clock_power $inst gates
+      walk_clock [[$inst findITerm GCLK] getNet] "below gates"
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set branch [expr {[string match *_clock_buffer [$inst getName]] ? "SRAM branches" : $part}]
+      add_clock_power $inst $branch
+      walk_clock [[$inst getFirstOutput] getNet] $branch
+    }
+  }
+}
+
+foreach port {clk cpu_clk} {
+  walk_clock [[$block findBTerm $port] getNet] trunk
+}
+puts "clock network"
+dict for {part power} $clock_power {
+  puts [format "clock %-14s %6d cells %12.6e W" $part [dict get $clock_cells $part] $power]
+}

@@ -1,16 +1,69 @@
-# Hand-off views of the final layout, one corner per session
-
-source flow/scripts/settings.tcl
+# Hand-off views of the final layout, one corner and one step per OpenROAD run
 
 set design candytuft_mf
 set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
+set report_dir $views_dir/reports
 set corner $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set spef $views_dir/${design}_$corner.spef
+set standalone_sdc $views_dir/${design}_${mode}_$corner.sdc
+set netlist_ports $report_dir/ports_${mode}_${corner}_netlist.rpt
+file mkdir $report_dir
 
-# Each corner is written in a session of its own, because with several
+# Parasitics are the flow's nominal extraction, with capacitance scaled at
+# each corner as the flow scales it (corner_cap_scale in common.tcl). The
+# scale goes into the SPEF's capacitance unit, which every reader applies.
+if {$step eq "parasitics"} {
+  set file [open flow/scripts/common.tcl]
+  set common [read $file]
+  close $file
+  if {![regexp -line {^set corner_cap_scale \{([^\}]*)\}$} $common -> scales]} {
+    error "no corner_cap_scale in flow/scripts/common.tcl"
+  }
+  set scale [expr {[dict exists $scales $corner] ? [dict get $scales $corner] : 1.0}]
+  set file [open $build_dir/6_final.spef]
+  set text [read $file]
+  close $file
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$build_dir/6_final.spef has no capacitance unit of 1 PF"
+  }
+  set file [open $spef.new w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $spef.new $spef
+  puts "wrote $spef with capacitance scaled by $scale"
+  exit
+}
+
+# Corner-independent views. Decap cells are spacers in the kit's LEF like
+# the fill cells, but they hold devices that LVS sees, so only the fill
+# cells are left out of the netlists.
+if {$step eq "physical"} {
+  read_db $build_dir/6_final.odb
+  set fill_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_SPACER" && [string match sg13g2_fill_* [$master getName]]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+  if {![llength $fill_masters]} {
+    error "no fill cell masters in the database"
+  }
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_verilog -remove_cells $fill_masters $views_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_masters $views_dir/${design}_pg.v
+  puts "fill cells left out of the netlists: $fill_masters"
+  exit
+}
+
+# Each corner is timed in an OpenROAD run of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
@@ -19,21 +72,184 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_corner.lib
 }
 read_db $build_dir/6_final.odb
+read_spef $spef
 
-# parasitics
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $views_dir/${design}_$corner.spef
-
-# timing model
-read_sdc flow/constraints/candytuft_mf_func.sdc
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-
-# corner-independent views, once
-if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_verilog $views_dir/$design.v
+# A name that matches nothing only gives a warning in OpenSTA, so every
+# warning while reading a generated SDC stops the run.
+proc read_checked_sdc {file} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $file failed: $message"
+  }
+  set warnings [regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $log]
+  if {$warnings > 0} {
+    error "$warnings warning(s) while reading $file"
+  }
 }
+
+# Worst setup and hold slack at every data port, as a tab-separated table
+proc write_port_slacks {file} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set stream [open $file w]
+  puts $stream "# port\tdirection\tsetup_ns\thold_ns"
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    puts $stream [join [list $name [get_property $port direction] \
+      [get_property $port slack_max] [get_property $port slack_min]] "\t"]
+  }
+  close $stream
+}
+
+# Port budgets in the SDC count from a reference register's clock pin. The
+# standalone SDC gives them as figures from the clock source instead: an
+# input delay adds the reference pin's late arrival (-max) or early arrival
+# (-min), and an output delay subtracts it, as OpenSTA times a reference pin.
+# The compare step shows that both give the same slack at every port.
+if {$step eq "constraints"} {
+  set source_sdc flow/constraints/${design}_$mode.sdc
+  if {[info exists ::env(VIEW_SOURCE_SDC)]} {
+    set source_sdc $::env(VIEW_SOURCE_SDC)
+  }
+  set ::clock_tree_built 1
+  read_sdc $source_sdc
+  write_port_slacks $netlist_ports
+
+  set file [open $source_sdc]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set reference {}
+  set output [list "# Generated by flow/scripts/views.tcl from $source_sdc on $build_dir/6_final.odb, $corner corner; do not edit"]
+  foreach line [lrange $lines 1 end] {
+    if {[regexp {^source .*/sdc\.tcl$} $line]} {
+      lappend output "# Clocks are propagated through the block's tree, and port delays count from the clock source."
+      lappend output "set_propagated_clock \[all_clocks\]"
+    } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
+      set words [expr {[info exists ::$variable] ? [set ::$variable] : [at_mean_arrival $clock]}]
+      if {[llength $words] == 4} {
+        set pin [lindex $words 3]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set pin_name [get_full_name $pin]
+      } else {
+        set early 0.0
+        set late 0.0
+        set pin_name "none (ideal clock)"
+      }
+      dict set reference $variable [list $clock $early $late]
+      lappend output [format "# %s reference pin %s, arrival %.4f ns early, %.4f ns late" $clock $pin_name $early $late]
+    } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> command variable side budget objects]} {
+      if {![dict exists $reference $variable] || ![string is double -strict $budget]} {
+        error "$source_sdc: unparsed port delay: $line"
+      }
+      lassign [dict get $reference $variable] clock early late
+      set arrival [expr {$side eq "max" ? $late : $early}]
+      set figure [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+      lappend output [format "%s -clock %s -%s %.4f %s" $command $clock $side $figure $objects]
+    } elseif {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|/opt/signoff} $line]} {
+      error "$source_sdc: unparsed line: $line"
+    } else {
+      lappend output $line
+    }
+  }
+  set file [open $standalone_sdc.new w]
+  puts $file [join $output "\n"]
+  close $file
+  file rename -force $standalone_sdc.new $standalone_sdc
+
+  # Clock arrival at the register and macro clock pins, each pin taken
+  # midway between its early and late arrival as sign-off's mean is.
+  if {$mode eq "func"} {
+    set stream [open $report_dir/clocks_$corner.rpt w]
+    puts $stream "# clock\tregisters\tmacro_pins\tmacro_earliest_ns\tearliest_ns\tmean_ns\tlatest_ns\tskew_ns"
+    foreach clock [all_clocks] {
+      set register_arrivals {}
+      set macro_arrivals {}
+      foreach pin [all_registers -clock_pins -clock $clock] {
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+          lappend macro_arrivals $arrival
+        } else {
+          lappend register_arrivals $arrival
+        }
+      }
+      set earliest [tcl::mathfunc::min {*}$register_arrivals]
+      set latest [tcl::mathfunc::max {*}$register_arrivals]
+      set macro_earliest none
+      if {[llength $macro_arrivals]} {
+        set macro_earliest [format %.4f [tcl::mathfunc::min {*}$macro_arrivals]]
+      }
+      puts $stream [format "%s\t%d\t%d\t%s\t%.4f\t%.4f\t%.4f\t%.4f" [get_name $clock] [llength $register_arrivals] \
+        [llength $macro_arrivals] $macro_earliest $earliest [mean_clock_arrival [get_name $clock]] $latest [expr {$latest - $earliest}]]
+    }
+    close $stream
+  }
+  exit
+}
+
+# the standalone SDC against the source SDC, port by port
+if {$step eq "compare"} {
+  read_checked_sdc $standalone_sdc
+  set standalone_ports $report_dir/ports_${mode}_${corner}_standalone.rpt.new
+  write_port_slacks $standalone_ports
+  set tables {}
+  foreach file [list $netlist_ports $standalone_ports] {
+    set stream [open $file]
+    set table {}
+    foreach line [split [read $stream] "\n"] {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      lassign [split $line "\t"] port direction setup hold
+      dict set table $port [list $setup $hold]
+    }
+    close $stream
+    lappend tables $table
+  }
+  lassign $tables netlist standalone
+  set differences 0
+  dict for {port slacks} $netlist {
+    foreach source $slacks figure [dict get $standalone $port] side {setup hold} {
+      if {$source eq $figure} {
+        continue
+      }
+      if {![string is double -strict $source] || ![string is double -strict $figure] || abs($source - $figure) > 0.0005} {
+        puts "differs: $port $side slack $source ns with the source SDC, $figure ns standalone"
+        incr differences
+      }
+    }
+  }
+  if {$differences > 0 || [dict size $netlist] != [dict size $standalone]} {
+    error "$standalone_sdc: $differences port slacks differ from $netlist_ports"
+  }
+  file rename -force $standalone_ports [file rootname $standalone_ports]
+  puts "$standalone_sdc: [dict size $netlist] ports, slack as with the source SDC"
+  exit
+}
+
+# The timing model is written without driving cells, because
+# write_timing_model would count the clock port's driver into every arc.
+if {$step eq "model"} {
+  set file [open $standalone_sdc]
+  set lines [split [read $file] "\n"]
+  close $file
+  set model_sdc $report_dir/model_$corner.sdc
+  set file [open $model_sdc w]
+  puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
+  close $file
+  read_checked_sdc $model_sdc
+  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib.new
+  file rename -force $views_dir/${design}_$corner.lib.new $views_dir/${design}_$corner.lib
+  exit
+}
+
+error "unknown step $step"
