@@ -172,6 +172,24 @@ that keeps TVALID high into a full block loses no beat and fills the FIFO
 completely. At full load the block accepts one 256-beat block every 5,576
 cycles.
 
+The cycle on which the settings slot rule drops TREADY is not fixed, because
+it depends on when a report leaves pairing, which the ports do not show. Count
+blocks in the order their first beats are accepted, discarded blocks
+included. What is guaranteed:
+
+- The rule holds the first beat of block *n* back until block *n* − 3 has
+  left pairing, and no longer (a discarded block leaves when the loader
+  drops it). A processed
+  block has left pairing at the latest in the cycle in which the last beat
+  of its report is taken at ``m_axis``.
+- From the first beat of a block up to its last, the rule never holds TREADY
+  low for two cycles in a row.
+
+So after the last beat of block *n*, while the forward engine still works on
+it, a source that keeps TVALID high has exactly 8 beats of block *n* + 1
+accepted once the report of block *n* − 2 has been taken in full.
+Backpressure on ``m_axis`` can only delay that moment.
+
 Detection output
 ----------------
 
@@ -283,8 +301,10 @@ ignore writes, and are acknowledged as usual. Every register is in the
 
 STATUS.FRAMING is set by a discarded block and STATUS.REFUSED by a refused
 replica write; both are cleared by writing 1. STATUS.ADDRESS_LOST is 1 from a
-core reset until REPLICA_ADDR is written. STATUS.ACTIVE is 1 while any block
-is in flight, from its first beat until its report has left pairing.
+core reset until REPLICA_ADDR is written. Only that write clears it, and a
+write to STATUS leaves it unchanged whatever bit 2 holds. STATUS.ACTIVE is 1
+while any block is in flight, from its first beat until its report has left
+pairing.
 
 Per-block settings
 ~~~~~~~~~~~~~~~~~~

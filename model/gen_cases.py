@@ -311,6 +311,52 @@ def case_threshold():
     return image_words(hfm, lfm), records
 
 
+# Thresholds that fall between the two values one peak takes with and without
+# a one-step error deep in the inverse engine, as (mantissa, exponent).
+# SPLIT_CLASS_THRESHOLD splits the down peak at lag 258 of workload block 6
+# (1,065,274,069,483,520 exact, 1,065,385,109,487,616 with a class taken one
+# step too high). SPLIT_ROUNDING_THRESHOLD splits the up peak at lag 260 of
+# the echo below (565,480,548,990,976 exact, 565,383,354,384,384 when the
+# real part of a lower butterfly output rounds up on a remainder of 0x17FFE).
+SPLIT_WORKLOAD_BLOCK = 6
+SPLIT_CLASS_THRESHOLD = (15_874_647, 26)
+SPLIT_ROUNDING_THRESHOLD = (8_425_592, 26)
+SPLIT_ECHO = (260, 262, 0.26, 0.32)
+
+# The noise seed was searched for: with it a remainder of 0x17FFE occurs in a
+# rounding step that feeds lag 260 of the up sweep.
+SPLIT_NOISE_SEED = 33213
+
+
+def case_threshold_split():
+    """First blocks of beams 6 and 7 whose strongest peak lies just beside the threshold."""
+    hfm, lfm = standard_waveforms()
+    _, workload = case_workload()
+    headers = [index for index, record in enumerate(workload) if isinstance(record, model.Header)]
+    first = headers[SPLIT_WORKLOAD_BLOCK]
+    beats = workload[first + 1:first + 1 + model.BLOCK_BEATS]
+    beam = beats[0].tuser
+    words = [beat.tdata for beat in beats]
+    mantissa, exponent = SPLIT_CLASS_THRESHOLD
+    class_settings = model.Settings(waveform=HFM, thr_exponent=exponent, thr_mantissa=mantissa,
+                                    window=15, scale=workload[first].settings.scale)
+
+    rng = np.random.default_rng(SPLIT_NOISE_SEED)
+    up, down, up_amplitude, down_amplitude = SPLIT_ECHO
+    signal = BeamSignal(1)
+    signal.place(up - model.BLOCK_BEATS, hfm.up, up_amplitude)
+    signal.place(down - model.BLOCK_BEATS, hfm.down, down_amplitude)
+    signal.noise(rng, 0.01)
+    mantissa, exponent = SPLIT_ROUNDING_THRESHOLD
+    rounding_settings = model.Settings(waveform=HFM, thr_exponent=exponent, thr_mantissa=mantissa,
+                                       window=15, scale=1000)
+
+    records = []
+    records += full_block(class_settings, beam, words)
+    records += full_block(rounding_settings, 7, signal.block_words(0))
+    return image_words(hfm, lfm), records
+
+
 def case_replica_switch():
     """HFM on beams 0 and 1, LFM on beams 2 and 3 while the HFM bank is reloaded, then HFM again."""
     rng = np.random.default_rng(107)
@@ -489,6 +535,7 @@ CASES = {
     "idle": case_idle,
     "edges": case_edges,
     "threshold": case_threshold,
+    "threshold_split": case_threshold_split,
     "replica_switch": case_replica_switch,
     "overflow": case_overflow,
     "framing": case_framing,

@@ -93,6 +93,7 @@ module candytuft_mf_tb;
   // Run configuration
   string test_name = "workload";
   string case_name = "";
+  string extra_case_name = "";
   int    seed = 1;
   real   clk_period = 8.51;
   real   cpu_phase = 5.0;
@@ -103,7 +104,6 @@ module candytuft_mf_tb;
   bit    force_settings = 1'b0;
   bit    check_latency = 1'b1;
   bit    fifo_depth_checks = 1'b0;
-  int    fifo_check_groups = 0;
   bit    register_file_test = 1'b0;
   bit    mid_traffic_reset = 1'b0;
   bit    random_start = 1'b0;
@@ -113,6 +113,9 @@ module candytuft_mf_tb;
   logic [63:0] stream_words [STREAM_DEPTH];
   logic [63:0] expected_words [EXPECTED_DEPTH];
   logic [63:0] replica_words [REPLICA_DEPTH];
+  logic [63:0] extra_stream_words [STREAM_DEPTH];
+  logic [63:0] extra_expected_words [EXPECTED_DEPTH];
+  logic [63:0] extra_replica_words [REPLICA_DEPTH];
 
   int group_count = 0;
   int group_header [MAX_GROUPS];
@@ -172,6 +175,7 @@ module candytuft_mf_tb;
   int     discards_cleared = 0;
   longint block_tlast_cycle [MAX_BLOCKS];
   longint tvalid_low_cycles = 0;
+  longint stalled_output_cycles = 0;
 
   // Output checker
   int     report_index = 0;
@@ -201,6 +205,8 @@ module candytuft_mf_tb;
 
   // Run-specific results
   int     fifo_checks_done = 0;
+  int     fifo_checks_skipped = 0;
+  int     fifo_checks_backpressure = 0;
   int     refusals_seen = 0;
   longint long_stall_start = -1;
   bit     long_stall_checked = 1'b0;
@@ -306,7 +312,6 @@ module candytuft_mf_tb;
       "throughput": begin
         case_name = "throughput";
         fifo_depth_checks = 1'b1;
-        fifo_check_groups = MAX_GROUPS;
       end
       "quarter": begin
         case_name = "quarter";
@@ -320,7 +325,6 @@ module candytuft_mf_tb;
         stall_mode = 1'b1;
         check_latency = 1'b0;
         fifo_depth_checks = 1'b1;
-        fifo_check_groups = 3;
       end
       "edges": begin
         case_name = "edges";
@@ -328,6 +332,7 @@ module candytuft_mf_tb;
       end
       "threshold": begin
         case_name = "threshold";
+        extra_case_name = "threshold_split";
         spacing = 6000;
         gap_percent = 10;
         backpressure_percent = 15;
@@ -389,6 +394,7 @@ module candytuft_mf_tb;
     $readmemh({folder, "stream.hex"}, stream_words);
     $readmemh({folder, "expected.hex"}, expected_words);
     $readmemh({folder, "replica.hex"}, replica_words);
+    if (extra_case_name != "") append_case(extra_case_name);
 
     // Stream records into groups, each a header and its beats
     position = 0;
@@ -491,6 +497,76 @@ module candytuft_mf_tb;
              case_name, group_count, expected_blocks, stream_resets);
   endtask
 
+  // A second case runs after the first behind a core-reset record, so it
+  // starts without history as the model assumes. Its replica images follow
+  // the first case's, and its headers are renumbered to match.
+  task automatic append_case(input string name);
+    string folder;
+    int stream_end;
+    int expected_end;
+    int extra_end;
+    int images;
+    int extra_images;
+    logic [63:0] word;
+
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < STREAM_DEPTH; i++) extra_stream_words[i] = UNFILLED;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) extra_expected_words[i] = UNFILLED;
+    for (int i = 0; i < REPLICA_DEPTH; i++) extra_replica_words[i] = UNFILLED;
+    $readmemh({folder, "stream.hex"}, extra_stream_words);
+    $readmemh({folder, "expected.hex"}, extra_expected_words);
+    $readmemh({folder, "replica.hex"}, extra_replica_words);
+
+    images = 0;
+    while (images * 1024 < REPLICA_DEPTH && replica_words[images * 1024] != UNFILLED) images++;
+    extra_images = 0;
+    while (extra_images * 1024 < REPLICA_DEPTH && extra_replica_words[extra_images * 1024] != UNFILLED) extra_images++;
+    if ((images + extra_images) * 1024 > REPLICA_DEPTH) fatal("too many replica images in the two cases");
+    for (int i = 0; i < extra_images * 1024; i++) replica_words[images * 1024 + i] = extra_replica_words[i];
+
+    stream_end = -1;
+    for (int i = 0; i < STREAM_DEPTH; i++) begin
+      if (stream_words[i] == END_WORD) begin
+        stream_end = i;
+        break;
+      end
+    end
+    extra_end = -1;
+    for (int i = 0; i < STREAM_DEPTH; i++) begin
+      if (extra_stream_words[i] == END_WORD) begin
+        extra_end = i;
+        break;
+      end
+    end
+    if (stream_end < 0 || extra_end < 0) fatal("stream.hex has no end marker");
+    if (stream_end + extra_end + 2 > STREAM_DEPTH) fatal("the two streams do not fit");
+    stream_words[stream_end] = 64'h3000_0000_0000_0000;
+    for (int i = 0; i <= extra_end; i++) begin
+      word = extra_stream_words[i];
+      if (record_type(word) == 4'h1) word[59:52] = word[59:52] + 8'(images);
+      stream_words[stream_end + 1 + i] = word;
+    end
+
+    expected_end = -1;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) begin
+      if (expected_words[i] == END_WORD) begin
+        expected_end = i;
+        break;
+      end
+    end
+    extra_end = -1;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) begin
+      if (extra_expected_words[i] == END_WORD) begin
+        extra_end = i;
+        break;
+      end
+    end
+    if (expected_end < 0 || extra_end < 0) fatal("expected.hex has no end marker");
+    if (expected_end + extra_end + 1 > EXPECTED_DEPTH) fatal("the two expected files do not fit");
+    for (int i = 0; i <= extra_end; i++) expected_words[expected_end + i] = extra_expected_words[i];
+    $display("case %s appended after a core reset, its images from %0d", name, images);
+  endtask
+
   function automatic logic [63:0] image_word(input int image, input int bank, input int bin);
     return replica_words[image * 1024 + bank * 512 + bin];
   endfunction
@@ -522,6 +598,7 @@ module candytuft_mf_tb;
         fail("s_axis_tready high while CONTROL.ENABLE is 0");
       end
       if (!s_axis_tvalid) tvalid_low_cycles++;
+      if (!m_axis_tready) stalled_output_cycles++;
       if (s_axis_tvalid && s_axis_tready) begin
         accept_input_beat();
       end
@@ -1241,23 +1318,39 @@ module candytuft_mf_tb;
       end
     end
     group_complete[group] = 1'b1;
-    if (fifo_depth_checks && group < fifo_check_groups && group + 1 < group_count) begin
-      fork
-        check_fifo_depth(group);
-      join_none
+    if (fifo_depth_checks && group + 1 < group_count) begin
+      if (report_index >= group - 1) begin
+        fork
+          check_fifo_depth(group);
+        join_none
+      end else begin
+        fifo_checks_skipped++;
+      end
     end
   endtask
 
   // After a block's last beat, the forward engine is busy for thousands of
-  // cycles, so the next block can only fill the FIFO.
+  // cycles, so the next block can only fill the FIFO. Under backpressure the
+  // settings slot rule holds the next block back until the report of the
+  // block two before this one has left, so we check only where that report
+  // was taken in full by now.
   task automatic check_fifo_depth(input int group);
     longint beats_before;
     longint low_before;
+    longint stalled_before;
+    bit after_stall;
     beats_before = s_beats_total;
     low_before = tvalid_low_cycles;
+    stalled_before = stalled_output_cycles;
+    after_stall = long_stall_start >= 0;
     repeat (2000) @(negedge clk);
     if (tvalid_low_cycles != low_before) return;
     fifo_checks_done++;
+    if (after_stall) begin
+      fifo_checks_backpressure++;
+      $display("FIFO depth after block %0d checked under backpressure, m_axis_tready low in %0d of the 2,000 cycles",
+               group, stalled_output_cycles - stalled_before);
+    end
     if (s_beats_total - beats_before != FIFO_DEPTH) begin
       fail($sformatf("%0d beats taken after block %0d while the loader was busy, FIFO depth is %0d",
                      s_beats_total - beats_before, group, FIFO_DEPTH));
@@ -1504,39 +1597,192 @@ module candytuft_mf_tb;
   //--------------------------------------------------------------------
   // Core reset during register and replica accesses
 
-  task automatic reset_during_read(input int offset);
+  // Resets at their minimum length, alone and together, falling on every
+  // cycle of one register-port transfer from the request rise until the
+  // acknowledge has fallen. The core reset and both resets together fall on
+  // falling edges of clk, the register-port reset alone on falling edges of
+  // cpu_clk, counted from the request rise. Each sweep ends with the first
+  // offset at which the acknowledge had already fallen, and no reset is
+  // applied there.
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_PORT = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_LIMIT = 200;
+
+  int sweep_acks_held [3] = '{0, 0, 0};
+
+  function automatic string sweep_name(input int mode);
+    case (mode)
+      SWEEP_CORE: return "core reset";
+      SWEEP_PORT: return "register-port reset";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  // Time of the next rising edge of cpu_clk
+  function automatic real next_cpu_rise();
+    real periods;
+    periods = $ceil(($realtime - cpu_phase) / CPU_PERIOD);
+    if (cpu_phase + periods * CPU_PERIOD <= $realtime) periods += 1.0;
+    return cpu_phase + periods * CPU_PERIOD;
+  endfunction
+
+  task automatic reset_sweep_trial(input int mode, input int offset, output bit past_end);
     logic [31:0] value;
-    logic [31:0] unused;
-    real delay;
-    int resets_before;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [31:0] ack_data;
+    bit ack_seen;
+    bit ack_fell;
+    bit reset_done;
+    bit ack_at_reset;
+    bit write;
+    logic [7:0] address;
 
-    // STATUS reads 0x2 before the reset and 0x4 after it
-    reg_write(REPLICA_ADDR, 32'h0000_0000);
-    reg_write(CONTROL, 32'h1);
-    reg_write(REPLICA_DATA_LO, 32'h1357_9BDF);
-    reg_write(REPLICA_DATA_HI, 32'h2468_ACE0);
-    refused_expected = 1'b1;
-    reg_expect(STATUS, STATUS_REFUSED, '1, "after a refused write");
+    // STATUS reads 0x2 before a core reset and 0x4 after it; the other
+    // sweeps write a new THRESHOLD each time
+    if (mode == SWEEP_CORE) begin
+      reg_write(REPLICA_ADDR, 32'h0000_0000);
+      reg_write(CONTROL, 32'h1);
+      reg_write(REPLICA_DATA_LO, 32'h1357_9BDF);
+      reg_write(REPLICA_DATA_HI, 32'h2468_ACE0);
+      refused_expected = 1'b1;
+      reg_expect(STATUS, STATUS_REFUSED, '1, "after a refused write");
+      write = 1'b0;
+      address = STATUS;
+    end else begin
+      write = 1'b1;
+      address = THRESHOLD;
+    end
+    previous = shadow_threshold;
+    written = 32'h0100_0000 | (32'(mode) << 16) | 32'(offset);
 
-    delay = (real'(offset) + real'((offset * 7) % 10) / 10.0) * clk_period;
-    resets_before = core_resets_issued;
+    past_end = 1'b0;
+    ack_seen = 1'b0;
+    ack_fell = 1'b0;
+    reset_done = 1'b0;
+    ack_at_reset = 1'b0;
+    ack_data = '0;
     port_acquire();
     @(negedge cpu_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = written;
     fork
+      // The processor side: drop the request in the cycle after the acknowledge
       begin
-        #(delay);
-        core_reset_pulse(0);
+        int waited;
+        waited = 0;
+        while (!(ack_fell || (reset_done && mode != SWEEP_CORE))) begin
+          @(negedge cpu_clk);
+          waited++;
+          if (waited > REG_TIMEOUT_CPU_CYCLES) fatal($sformatf("no reg_ack in the %s sweep", sweep_name(mode)));
+          if (ack_seen && !ack_fell) begin
+            ack_fell = 1'b1;
+            reg_req = 1'b0;
+            reg_we = 1'b0;
+          end else if (reg_ack === 1'b1 && reg_req) begin
+            ack_seen = 1'b1;
+            ack_data = reg_rdata;
+          end
+        end
       end
-    join_none
-    port_access(1'b0, STATUS, '0, value, 1'b1);
-    if (value != STATUS_REFUSED && value != STATUS_ADDRESS_LOST) begin
-      fail($sformatf("STATUS read with a core reset %0d cycles in returned %h", offset, value));
+      // The reset, unless the transfer is over
+      begin
+        if (mode == SWEEP_PORT) begin
+          repeat (offset) @(negedge cpu_clk);
+          #(0.01);
+        end else begin
+          repeat (offset + 1) @(negedge clk);
+        end
+        if (ack_fell) begin
+          past_end = 1'b1;
+        end else begin
+          real check_time;
+          ack_at_reset = reg_ack === 1'b1;
+          check_time = next_cpu_rise() - 0.5;
+          fork
+            if (mode != SWEEP_PORT) core_reset_pulse(0);
+            if (mode != SWEEP_CORE) cpu_reset_pulse();
+            // An acknowledge already up when cpu_rst_n falls ends with its
+            // cycle, because the port enters reset only on the second edge.
+            if (ack_at_reset && mode != SWEEP_CORE) begin
+              #(check_time - $realtime);
+              sweep_acks_held[mode]++;
+              if (reg_ack !== 1'b1) begin
+                fail($sformatf("reg_ack fell before the end of its cycle when cpu_rst_n fell within it (%s, offset %0d)",
+                               sweep_name(mode), offset));
+              end
+            end
+          join
+          reset_done = 1'b1;
+        end
+      end
+    join
+    if (past_end) begin
+      port_release();
+      if (write) note_write(THRESHOLD, written);
+      return;
     end
-    wait (core_resets_issued > resets_before);
-    wait (rst_n);
-    wait_core_out_of_reset();
-    repeat (30) @(negedge cpu_clk);
+
+    if (mode != SWEEP_PORT) wait_core_out_of_reset();
+    if (mode != SWEEP_CORE) wait_cpu_out_of_reset();
+    @(negedge cpu_clk);
+    case (mode)
+      SWEEP_CORE: begin
+        if (ack_data != STATUS_REFUSED && ack_data != STATUS_ADDRESS_LOST) begin
+          fail($sformatf("STATUS read with a core reset %0d clk cycles in returned %h", offset, ack_data));
+        end
+        port_access(1'b0, STATUS, '0, value, 1'b1);
+        expect_value("STATUS, first access after a core reset", value, STATUS_ADDRESS_LOST);
+      end
+      SWEEP_PORT: begin
+        // Performed once or not at all; once acknowledged, performed
+        port_access(1'b0, THRESHOLD, '0, value, 1'b1);
+        if (value != written && (value != previous || ack_seen || ack_at_reset)) begin
+          fail($sformatf("THRESHOLD %h after a write cut by a register-port reset %0d cpu_clk cycles in (old %h, new %h, acknowledged %0b)",
+                         value, offset, previous, written, ack_seen || ack_at_reset));
+        end
+        shadow_threshold = value;
+      end
+      default: begin
+        port_access(1'b0, THRESHOLD, '0, value, 1'b1);
+        if (value != written && value != '0) begin
+          fail($sformatf("THRESHOLD %h after a write cut by both resets %0d clk cycles in (new %h)", value, offset, written));
+        end
+        shadow_threshold = value;
+        port_access(1'b0, CONTROL, '0, value);
+        expect_value("CONTROL after both resets", value, '0);
+        port_access(1'b0, STATUS, '0, value);
+        expect_value("STATUS after both resets", value, STATUS_ADDRESS_LOST);
+      end
+    endcase
+    repeat (4) @(negedge cpu_clk);
     port_release();
+  endtask
+
+  task automatic reset_sweeps();
+    for (int mode = SWEEP_CORE; mode <= SWEEP_BOTH; mode++) begin
+      bit past_end;
+      int offset;
+      offset = 0;
+      forever begin
+        reset_sweep_trial(mode, offset, past_end);
+        if (past_end) break;
+        offset++;
+        if (offset > SWEEP_LIMIT) fatal($sformatf("%s sweep: the transfer never ended", sweep_name(mode)));
+      end
+      if (mode == SWEEP_CORE) begin
+        $display("core reset at every clk cycle from 0 to %0d into a STATUS read", offset - 1);
+      end else begin
+        $display("%s at every cycle from 0 to %0d into a THRESHOLD write, %0d of them within the acknowledge cycle",
+                 sweep_name(mode), offset - 1, sweep_acks_held[mode]);
+      end
+      if (mode != SWEEP_CORE && sweep_acks_held[mode] == 0) begin
+        fail($sformatf("no %s fell within an acknowledge cycle", sweep_name(mode)));
+      end
+    end
   endtask
 
   task automatic reset_during_replica_write(input int offset, inout int touched[$]);
@@ -1597,9 +1843,7 @@ module candytuft_mf_tb;
     logic [63:0] word;
     logic [31:0] unused;
 
-    for (int offset = 0; offset < 32; offset++) begin
-      reset_during_read(offset);
-    end
+    reset_sweeps();
     for (int offset = 0; offset < 32; offset++) begin
       reset_during_replica_write(offset, touched);
     end
@@ -1634,6 +1878,79 @@ module candytuft_mf_tb;
     core_reset_pulse(0);
     check_reset_values("after a core reset");
     port_release();
+  endtask
+
+  // Only a REPLICA_ADDR write clears ADDRESS_LOST. A write to STATUS leaves
+  // it as it is, so a replica write after such a write is still refused.
+  task automatic address_lost_check();
+    logic [63:0] word;
+    logic [31:0] unused;
+    reg_expect(STATUS, STATUS_ADDRESS_LOST, '1, "before writing 1 to ADDRESS_LOST");
+    reg_write(STATUS, STATUS_ADDRESS_LOST);
+    reg_expect(STATUS, STATUS_ADDRESS_LOST, '1, "after writing 1 to ADDRESS_LOST");
+    reg_write(STATUS, '1);
+    reg_expect(STATUS, STATUS_ADDRESS_LOST, '1, "after writing all ones to STATUS");
+    word = ~bank_shadow[0][0];
+    port_acquire();
+    port_access(1'b1, REPLICA_DATA_LO, word[31:0], unused);
+    port_access(1'b1, REPLICA_DATA_HI, word[63:32], unused);
+    port_release();
+    refused_expected = 1'b1;
+    reg_expect(STATUS, STATUS_ADDRESS_LOST | STATUS_REFUSED, '1, "after a replica write with ADDRESS_LOST");
+    reg_expect(REPLICA_ADDR, '0, '1, "after a refused replica write");
+    reg_write(STATUS, STATUS_REFUSED);
+    reg_write(REPLICA_ADDR, 32'h0000_0155);
+    reg_write(STATUS, STATUS_ADDRESS_LOST);
+    reg_expect(STATUS, '0, '1, "after writing 1 to a clear ADDRESS_LOST");
+    read_word(0, 0, word);
+    if (word != bank_shadow[0][0]) begin
+      fail($sformatf("bank 0 bin 0 reads %h after a refused write, expected %h", word, bank_shadow[0][0]));
+    end
+  endtask
+
+  // A core reset while beats wait in the input FIFO. A whole block of our
+  // own keeps the loader busy, and the first beats of the case's first block
+  // queue behind it until the FIFO is full. After the reset the case's first
+  // block is sent again from its first beat, so any beat left over in the
+  // FIFO would give it 264 beats and lose its report.
+  task automatic fifo_reset_check();
+    longint accepted_cycle;
+    longint tlast_cycle;
+    longint beats_before;
+    logic [63:0] record;
+    logic [31:0] value;
+    int queued;
+
+    write_settings(0);
+    for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+      record = stream_words[group_first_record[1] + beat];
+      record[34:32] = 3'd5;
+      record[35] = (beat == BLOCK_BEATS - 1);
+      send_beat(record, accepted_cycle);
+    end
+    tlast_cycle = accepted_cycle;
+    beats_before = s_beats_total;
+    s_axis_tdata = stream_words[group_first_record[0]][31:0];
+    s_axis_tuser = stream_words[group_first_record[0]][34:32];
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b1;
+    while (cycle_count < tlast_cycle + 300 + random_below(1500)) @(negedge clk);
+    queued = int'(s_beats_total - beats_before);
+    if (queued != FIFO_DEPTH) begin
+      fail($sformatf("%0d beats taken behind a whole block while the loader was busy, FIFO depth is %0d",
+                     queued, FIFO_DEPTH));
+    end
+
+    port_acquire();
+    core_reset_pulse(0);
+    s_axis_tvalid = 1'b0;
+    wait_core_out_of_reset();
+    @(negedge cpu_clk);
+    port_access(1'b0, STATUS, '0, value, 1'b1);
+    expect_value("STATUS, first access after a core reset with beats in the FIFO", value, STATUS_ADDRESS_LOST);
+    port_release();
+    $display("core reset with %0d beats in the FIFO, %0d cycles after the last beat of the block ahead of them",
+             queued, cycle_count - tlast_cycle);
   endtask
 
   //--------------------------------------------------------------------
@@ -1768,40 +2085,6 @@ module candytuft_mf_tb;
       if (!covered[i]) fail($sformatf("no register-port reset landed %0d cycles into a stalled replica read", i));
     end
     $display("register-port reset trials: %0d, offsets 0 to %0d covered while a read was stalled", trial, target - 1);
-  endtask
-
-  // A register-port reset at every cycle of an ordinary THRESHOLD read, so
-  // that some resets fall just as the acknowledge is on its way. The port is
-  // in reset from the second edge, and reg_ack must be low from there on.
-  task automatic cpu_reset_sweep();
-    logic [31:0] value;
-    int offset;
-    int waited;
-    reg_write(THRESHOLD, 32'h0A5A_5A5A);
-    for (int trial = 0; trial < 2 * (normal_access_cpu_max + 4); trial++) begin
-      offset = trial / 2;
-      port_acquire();
-      @(negedge cpu_clk);
-      reg_req = 1'b1;
-      reg_we = 1'b0;
-      reg_addr = THRESHOLD;
-      waited = 0;
-      while (waited < offset && reg_ack !== 1'b1) begin
-        @(negedge cpu_clk);
-        waited++;
-      end
-      if (reg_ack === 1'b1) begin
-        @(negedge cpu_clk);
-        reg_req = 1'b0;
-      end
-      #(real'(random_below(20)) * 1.0);
-      cpu_reset_pulse();
-      @(negedge cpu_clk);
-      port_access(1'b0, THRESHOLD, '0, value, 1'b1);
-      expect_value("THRESHOLD, first access after a port reset", value, shadow_threshold);
-      port_release();
-    end
-    reg_write(THRESHOLD, '0);
   endtask
 
   // A read raised while the register port is in reset. The port takes no
@@ -1943,11 +2226,12 @@ module candytuft_mf_tb;
       held_request_check(group_waveform(0));
     end
 
-    if (test_name == "core_reset") core_reset_sequences();
-    if (test_name == "cpu_reset") begin
-      cpu_reset_sweep();
-      cpu_release_check();
+    if (test_name == "core_reset") begin
+      core_reset_sequences();
+      address_lost_check();
+      fifo_reset_check();
     end
+    if (test_name == "cpu_reset") cpu_release_check();
 
     first_bank = group_count > 0 ? group_waveform(0) : 0;
     fork
@@ -2006,8 +2290,10 @@ module candytuft_mf_tb;
       end
     end
     if (fifo_depth_checks) begin
-      $display("FIFO depth checked after %0d block(s)", fifo_checks_done);
+      $display("FIFO depth checked after %0d block(s), %0d of them after backpressure, %0d skipped for the slot rule",
+               fifo_checks_done, fifo_checks_backpressure, fifo_checks_skipped);
       if (fifo_checks_done < 2) fail("the FIFO depth could not be checked");
+      if (stall_mode && fifo_checks_backpressure < 2) fail("the FIFO depth was not checked under backpressure");
     end
     if (stall_mode && !long_stall_checked) fail("the long output stall did not run");
     if (test_name == "framing") begin
