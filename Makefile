@@ -30,23 +30,29 @@ cases:
 rom:
 	$(PYTHON) scripts/gen_twiddle_rom.py
 
-# Full sign-off from a clean checkout: layout to GDS, the sign-off command,
-# the project's own checks, then the hand-off views, which collect the power
-# reports of the checks. Every step runs even when an earlier one fails, and
-# the target fails if any did.
+# Full sign-off from a clean checkout: layout to GDS, then the sign-off
+# command alongside the project's own checks and the hand-off views, which
+# collect the power reports of the checks. The power checks read the flow's
+# typical extraction, so that they need not wait for the sign-off run. The
+# grid-current check reads the sign-off run's IR results and comes last.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
 SIGNOFF_OUT := build/signoff/candytuft_mf
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift gds-layers grid-current gated-flops multiplier-toggles power-ratio
+OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift gds-layers gated-flops multiplier-toggles power-ratio
 
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory layout THREADS=$(THREADS)
+	mkdir -p build/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks THREADS=$(THREADS) \
-	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory views THREADS=$(THREADS) \
-	  FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k own-checks THREADS=$(THREADS) FINAL_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory views THREADS=$(THREADS) FINAL_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat build/logs/signoff.log; \
+	$(MAKE) --no-print-directory grid-current ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -5,7 +5,7 @@ PYTHON ?= python3
 FLOW_BUILD := build/candytuft_mf
 OPENROAD_RUN = mkdir -p $(FLOW_BUILD)/logs && BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts route final layout flow-checks check-floorplan flow-ci flow-tools
+.PHONY: synth floorplan pdn place cts route eco final layout flow-checks check-floorplan flow-ci flow-tools
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
@@ -13,6 +13,7 @@ pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_2_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 layout: final
 flow-checks: $(FLOW_BUILD)/reports/3_place_checks.ok
@@ -33,7 +34,8 @@ PDN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMO
 PLACE_INPUTS := $(FLOW_BUILD)/2_2_pdn.odb flow/scripts/place.tcl $(STAGE_COMMON)
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/cts.tcl $(STAGE_COMMON)
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/scripts/route.tcl $(STAGE_COMMON)
-FINAL_INPUTS := $(FLOW_BUILD)/5_route.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(STAGE_COMMON)
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl $(STAGE_COMMON)
+FINAL_INPUTS := $(FLOW_BUILD)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/stream_gds.py $(STAGE_COMMON)
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/checks.tcl flow/scripts/check_shift.tcl flow/constraints/candytuft_mf_shift.sdc $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
@@ -42,6 +44,7 @@ $(FLOW_BUILD)/stamps/pdn.sha: STAGE_INPUTS = $(PDN_INPUTS)
 $(FLOW_BUILD)/stamps/place.sha: STAGE_INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/stamps/cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/stamps/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(FLOW_BUILD)/stamps/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/stamps/final.sha: STAGE_INPUTS = $(FINAL_INPUTS)
 $(FLOW_BUILD)/stamps/checks.sha: STAGE_INPUTS = $(CHECK_INPUTS)
 
@@ -50,7 +53,8 @@ $(FLOW_BUILD)/stamps/pdn.sha: $(FLOW_BUILD)/2_1_floorplan.odb
 $(FLOW_BUILD)/stamps/place.sha: $(FLOW_BUILD)/2_2_pdn.odb
 $(FLOW_BUILD)/stamps/cts.sha: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/stamps/route.sha: $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/stamps/final.sha: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/stamps/eco.sha: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/stamps/final.sha: $(FLOW_BUILD)/5_2_eco.odb
 $(FLOW_BUILD)/stamps/checks.sha: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/stamps/%.sha: FORCE
@@ -103,6 +107,13 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.sha | flow-tools
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.sha | flow-tools
 	$(TIMED_OPENROAD_RUN) flow/scripts/route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 \
 	  || { rm -f $@; tail -40 $(FLOW_BUILD)/logs/5_route.log; exit 1; }
+
+# The ECO stage writes its database before its checks and stops when one
+# fails, so the database is removed then.
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/stamps/eco.sha | flow-tools
+	$(TIMED_OPENROAD_RUN) flow/scripts/eco.tcl > $(FLOW_BUILD)/logs/5_2_eco.log 2>&1 \
+	  || { rm -f $@; tail -40 $(FLOW_BUILD)/logs/5_2_eco.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/5_2_eco_summary.rpt
 
 # The GDS takes the kit's own layouts of the cells and SRAMs. A few cells
 # inside the SRAM layouts are empty placeholders and may stay empty.
@@ -188,8 +199,8 @@ LAYOUT_SELFTEST := $(FLOW_SELFTEST)/layout
 layout-selftest: $(FLOW_BUILD)/6_final.gds | flow-tools stream-tools
 	rm -rf $(LAYOUT_SELFTEST)
 	mkdir -p $(LAYOUT_SELFTEST)/reports
-	cp $(FLOW_BUILD)/4_cts.odb $(LAYOUT_SELFTEST)/5_route.odb
-	cp tests/cases/layout_bad/5_route_drc.rpt $(LAYOUT_SELFTEST)/reports/
+	cp $(FLOW_BUILD)/4_cts.odb $(LAYOUT_SELFTEST)/5_2_eco.odb
+	cp tests/cases/layout_bad/5_route_drc.rpt $(LAYOUT_SELFTEST)/reports/5_2_eco_drc.rpt
 	! BUILD_DIR=$(LAYOUT_SELFTEST) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit \
 	  flow/scripts/final.tcl > $(LAYOUT_SELFTEST)/unrouted.log 2>&1
 	grep "FAILED: antenna check could not run" $(LAYOUT_SELFTEST)/reports/6_final_summary.rpt

@@ -42,3 +42,10 @@ gated-flops:
 power-ratio:
 	$(PYTHON) scripts/power_ratio.py --odb $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
 	  --out build/power --threads $(POWER_THREADS)
+
+# Drop maps of a full sign-off run, for the run records
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p build/ir
+	$(PYTHON) scripts/plot_ir_map.py --voltages $(SIGNOFF_OUT)/ir/VDD.voltage.csv --net VDD --bin 5 --out build/ir/VDD.png
+	$(PYTHON) scripts/plot_ir_map.py --voltages $(SIGNOFF_OUT)/ir/VSS.voltage.csv --net VSS --bin 5 --out build/ir/VSS.png

@@ -163,14 +163,14 @@ estimate_parasitics -placement
 
 # clock pin slew
 # Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
-# about 185 ps at the slow corner on these wires. Routed leaf wires came out
-# longer than estimated here, and r05 still had 163 ps at typical behind
-# drivers that met 0.17 ns. Each driver whose register clock pins see more
-# than 0.15 ns at the slow corner is made a size larger.
+# about 185 ps at the slow corner on these wires. Routed clock wires have
+# come out slower than estimated here by up to half again (0.149 ns
+# estimated, 0.220 ns routed), so each driver whose register or clock gate
+# clock pins see more than 0.12 ns at the slow corner is made a size larger.
 # A gate, or a largest buffer whose registers are spread so far that the wire
 # itself slows the edge, gets its registers split into two groups along the
 # wider side, each behind a buffer at its centre. Up to three rounds.
-set slow_clock_slew 0.15
+set slow_clock_slew 0.12
 set clock_slew_cells 0
 proc centre_of {pins} {
   set x 0.0
@@ -185,9 +185,10 @@ proc centre_of {pins} {
 
 proc repair_clock_slew {} {
   global slow_clock_slew clock_slew_cells dbu
+  set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
   for {set round 0} {$round < 3} {incr round} {
     set drivers {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
       if {[get_property $pin slew_max_rise] <= $slow_clock_slew} {
         continue
       }

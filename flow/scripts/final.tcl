@@ -1,7 +1,7 @@
 # Final stage: database, DEF, netlist, reports and picture
 
 source flow/scripts/common.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -22,8 +22,8 @@ if {[catch {check_antennas} antenna_nets]} {
   lappend failures "$antenna_nets nets break the antenna rule"
 }
 set drc_markers 0
-if {[file exists $report_dir/5_route_drc.rpt]} {
-  set drc_file [open $report_dir/5_route_drc.rpt]
+if {[file exists $report_dir/5_2_eco_drc.rpt]} {
+  set drc_file [open $report_dir/5_2_eco_drc.rpt]
   set drc_markers [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
 } else {

@@ -51,9 +51,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # Only the nets that repair touches are routed again. repair_design honours
 # Liberty's fanout limit of 8 only when it is set explicitly, and the margins
 # keep slew and capacitance inside their limits once the nets are routed and
-# extracted. Setup gets 0.1 ns of margin for the change from global-route
-# estimates to extracted wires. Hold gets 0.1 ns of margin, because routed
-# clocks have reached some scan-chain and SRAM input pins later than
+# extracted. Setup gets 0.15 ns of margin for the change from global-route
+# estimates to extracted wires, and hold 0.15 ns, because routed clocks have
+# reached some scan-chain and SRAM input pins up to 0.26 ns later than
 # estimated here.
 # SRAM inputs
 # The routed SRAM clocks have come out later than their global-route
@@ -67,8 +67,8 @@ set_max_fanout 8 [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
@@ -83,8 +83,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
