@@ -80,3 +80,33 @@ uncertainty unless a record says otherwise.
      - 0 router markers, antenna clean; deck not run
      - 0.755 cells, 58.7% utilization
      - 47,302 placed
+   * - ``r07`` bench gaps, mutants, coverage
+     - 8555613
+     - RTL function
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 29 of 30 mutants, 99.43% lines
+   * - ``r08`` clock tree for idle power
+     - 2e3daa4
+     - clock tree, power ratios on placement parasitics
+     - +0.142 (clock stage, estimate)
+     - 0
+     - +0.175 slow, +0.049 fast
+     - not run
+     - not run
+     - not recorded
+     - idle 13.8%, quarter 36.1%
+   * - ``r09`` routed trial, ECO stage on r06
+     - 2e3daa4
+     - detailed route, flow extraction
+     - −0.16 (flow extraction)
+     - 1 endpoint failing
+     - −0.163 slow, −0.068 fast
+     - 0
+     - 0 router markers
+     - not recorded
+     - not recorded
