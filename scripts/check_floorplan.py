@@ -374,8 +374,11 @@ def check_layout(settings, design, masters, sites, report, routed=False):
     report.check(not outside_strip, f"beam input pins beside the loader strip ({' '.join(outside_strip[:5]) or 'all'})")
 
     # supply layers
-    # A width of zero marks a via, whose stack may pass through the layers between.
-    used = {layer for layer, width in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(\d+)", design["special_text"]) if int(width) > 0}
+    # A width of zero marks a via, whose stack may pass through the layers
+    # between, and so do the minimum-area patches (DRCFILL) on its landings.
+    used = {layer for layer, width, shape in
+            re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\w+))?", design["special_text"])
+            if int(width) > 0 and shape != "DRCFILL"}
     report.check(bool(used) and used <= set(settings["supply_layers"]), f"supply wires on {' '.join(sorted(used)) or 'nothing'}")
     chip = [layer for layer in CHIP_LAYERS if layer in design["special_text"] or layer in design["vias_text"]]
     report.check(not chip, f"no supply shape on TopMetal2 ({' '.join(chip) or 'none'})")

@@ -141,7 +141,8 @@ def write_layout(path):
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines.append(f"- {name} ( * {name} ) + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( {unit(core[0])} {unit(core[1])} ) ( {unit(core[2])} * )"
                      f" NEW Metal5 2000 + SHAPE STRIPE ( {unit(core[0])} {unit(core[1] + 30)} ) ( {unit(core[2])} * )"
-                     f" NEW TopMetal1 2200 + SHAPE STRIPE ( {unit(core[0] + 100)} {unit(core[1])} ) ( * {unit(core[3])} ) + USE {use} ;")
+                     f" NEW TopMetal1 2200 + SHAPE STRIPE ( {unit(core[0] + 100)} {unit(core[1])} ) ( * {unit(core[3])} )"
+                     f" NEW Metal3 200 + SHAPE DRCFILL ( {unit(core[0] + 100)} {unit(core[1] + 30)} ) ( * {unit(core[1] + 31)} ) + USE {use} ;")
     lines.append("END SPECIALNETS")
     nets = []
     for index, chain in enumerate(chains):
@@ -190,6 +191,15 @@ def test_flipped_macro_and_broken_chain_fail(good_layout, tmp_path):
     assert re.search(r"^FAIL  overlap1 pins face south", output, re.M)
     assert re.search(r"^FAIL  scan chain 3:", output, re.M)
     assert re.search(r"^FAIL  7 stitched chains", output, re.M)
+
+
+def test_supply_strap_on_metal3_fails(good_layout, tmp_path):
+    text = good_layout.read_text().replace("+ SHAPE DRCFILL", "+ SHAPE STRIPE", 1)
+    bad = tmp_path / "strap.def"
+    bad.write_text(text)
+    code, output = run_check(SETTINGS, bad)
+    assert code == 1, output
+    assert re.search(r"^FAIL  supply wires on Metal1 Metal3 Metal5 TopMetal1", output, re.M)
 
 
 def test_unreadable_settings_fail(good_layout, tmp_path):
