@@ -86,8 +86,11 @@ First round
        corners (run r04: SRAM clocks 0.68 to 0.91 ns early, 230 delay cells,
        3 pins short at the slow corner and 14 at the fast corner; run r05:
        0.70 to 0.83 ns early, 422 delay cells, every pin holding after the
-       tree with at least 0.050 ns, but up to 0.158 ns short after routing,
-       listed as open).
+       tree with at least 0.050 ns, but up to 0.158 ns short after routing;
+       run r10: 0.91 to 1.01 ns early at slow, taps that cross no macro and
+       0.15 ns more hold margin at routing, every pin holding after the tree
+       with at least 0.141 ns at slow and 0.050 ns at fast, and hold met on
+       every endpoint in the sign-off run).
 
 Second round
 ------------

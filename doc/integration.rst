@@ -9,10 +9,12 @@ registers are in the interface description.
 
 Figures come from layout runs and change with every new layout. Each table
 therefore has a Run column, and the figures of one run are replaced together.
-Run r05 is the layout of the frozen RTL with the full sign-off run. Run r06
-is the same placement and clock tree routed again with repeated antenna
-repair, and the hand-off views described here were built from it. Where a
-figure can be read from a view, the view is named.
+Run r10 is the layout of the frozen RTL (commit 0fbb48b) by the flow of
+commit 3386b3e, on the outline fixed at RTL freeze, made by one
+``make signoff`` from a clean checkout with the full sign-off run. The
+hand-off views described here were built from it. A few figures that r10
+did not measure are still those of r05 or r06, and each names its run.
+Where a figure can be read from a view, the view is named.
 
 Views
 -----
@@ -66,9 +68,9 @@ its registers, which needs the sign-off installation. The chip has none, so
 resolved on this layout at each corner, and the first line of every such
 file names its generator. The figure is the budget plus the clock arrival at
 the reference register for an input, and the budget minus that arrival for
-an output. For example, at the slow corner of r06 the ``clk`` reference pin
-is reached 2.2213 ns early and 2.4551 ns late, so the beam input's 5.53 ns
-becomes ``-max 7.9851`` and its 0 ns becomes ``-min 2.2213``. The figures
+an output. For example, at the slow corner of r10 the ``clk`` reference pin
+is reached 2.7230 ns early and 3.0096 ns late, so the beam input's 5.53 ns
+becomes ``-max 8.5396`` and its 0 ns becomes ``-min 2.7230``. The figures
 differ by corner, so each corner has its own SDC.
 
 ``make views`` checks the views it writes:
@@ -104,24 +106,24 @@ angles.
    * - Figure
      - Value
      - Run
-   * - Die (LEF ``SIZE``)
-     - 2,136.00 × 1,425.06 µm
-     - r06
-   * - Die for the next layout, fixed at RTL freeze
+   * - Die (LEF ``SIZE``), the outline fixed at RTL freeze
      - 2,186.40 × 1,459.08 µm
-     - specification, RTL freeze
+     - r10
+   * - Core (rows of the final DEF)
+     - 2,166.24 × 1,436.40 µm
+     - r10
    * - Core margins
      - 10.08 µm west and east, 11.34 µm south and north
-     - r06
+     - r10
 
 The block uses Metal1 to TopMetal1 over its whole outline, and the chip
 routes over it only on TopMetal2. The LEF view's obstructions stop at
-y = 1,414.35 µm, where the block's highest shape ends, which leaves a strip
-of 10.71 µm along the north edge unobstructed. The chip must still keep its
-routing on Metal1 to TopMetal1 out of that strip. The block asks for no
-placement halo of its own, because its rows stop at the core margins. The
-chip keeps room in front of the west, east and south pin ranges to reach the
-pins on their layers.
+y = 1,448.37 µm, where the block's highest shape ends, which leaves a strip
+of 10.71 µm along the north edge unobstructed (r10). The chip must still
+keep its routing on Metal1 to TopMetal1 out of that strip. The block asks
+for no placement halo of its own, because its rows stop at the core
+margins. The chip keeps room in front of the west, east and south pin
+ranges to reach the pins on their layers.
 
 Pins
 ----
@@ -141,39 +143,39 @@ position is the pin's centre, measured along its edge from the die origin.
        ``s_axis_tvalid``, ``s_axis_tready``
      - west, beside the loader strip
      - Metal3
-     - y = 893.34 to 924.42
-     - r06
+     - y = 908.46 to 939.54
+     - r10
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``
      - east, beside the output register slice
      - Metal3
-     - y = 685.02 to 740.46
-     - r06
+     - y = 701.82 to 757.26
+     - r10
    * - ``reg_*``, ``scan_in``, ``scan_out``
      - south, east of the macros
      - Metal2
      - x = 1,739.04 to 1,831.20
-     - r06
+     - r10
    * - ``clk``
      - south
      - Metal2
      - x = 1,823.52
-     - r06
+     - r10
    * - ``cpu_clk``
      - south
      - Metal2
      - x = 1,781.28
-     - r06
+     - r10
    * - ``rst_n``, ``cpu_rst_n``
      - south
      - Metal2
      - x = 1,758.24 and 1,740.00
-     - r06
+     - r10
    * - ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - x = 1,804.32 and 1,820.64
-     - r06
+     - r10
 
 The north edge has no pins. Every signal port has a buffer inside the block,
 and the SDC times it with an sg13g2_buf_4 driver outside and a load of
@@ -194,25 +196,30 @@ TopMetal2 is not used in the block and belongs to the chip.
      - Value
      - Run
    * - TopMetal1 straps
-     - 28 VDD and 28 VSS, 2.2 µm wide
-     - r06
+     - 29 VDD and 28 VSS, 2.2 µm wide
+     - r10
    * - Pitch of each net
      - 75.6 µm
-     - r06
+     - r10
    * - First strap centres
      - VDD at x = 23.68 µm, VSS at x = 61.48 µm
-     - r06
+     - r10
+   * - Last strap centres
+     - VDD at x = 2,140.48 µm, VSS at x = 2,102.68 µm
+     - r10
    * - Strap length
-     - y = 11.12 to about 1,414 µm
-     - r06
+     - y = 11.12 to 1,447.96 µm (seven VSS straps reach down to 10.71 µm,
+       five of them up to 1,448.37 µm)
+     - r10
 
 The chip feeds the block where its TopMetal2 straps cross these. For the
 block's IR drop analysis we assume horizontal TopMetal2 straps every 100 µm,
 alternating VDD and VSS, with the first VDD strap 50 µm above the block's
-lower die edge. Each net then has a strap every 200 µm, and a feed point at
-every crossing gives 196 points per net over its 28 straps. The chip may
-shift this pattern. A coarser TopMetal2 pitch must be
-checked again with the block's grid.
+lower die edge. Each net then has a strap every 200 µm, seven of them over
+the block (VDD at y = 50 to 1,250 µm, VSS at y = 150 to 1,350 µm). A feed
+point at every crossing gives 203 points for VDD over its 29 straps and 196
+for VSS over its 28. The chip may shift this pattern. A coarser TopMetal2
+pitch must be checked again with the block's grid.
 
 The block's share of the static drop is 3% of the supply on each rail, from
 the feed points to the cells. The drops of the levels add, so the chip
@@ -228,16 +235,17 @@ remainder of its total.
      - Run
    * - VDD
      - 3% (36 mV)
-     - 2.33%
-     - r05 sign-off, workload power 33.08 mW
+     - 0.13% (1.58 mV)
+     - r10 sign-off, block power 28.9 mW
    * - VSS
      - 3% (36 mV)
-     - 3.34% (40.1 mV), at the west end of the forward engine strip
-     - r05 sign-off, workload power 33.08 mW
+     - 0.10% (1.22 mV)
+     - r10 sign-off, block power 28.9 mW
 
-The VSS drop exceeds the block's share by 4.1 mV. The block's own straps
-need a closer pitch at the west end of the forward engine strip (near
-x = 135 µm, y = 427 µm), which a later layout must bring.
+Both rails are well within the block's share. The r05 layout, on the smaller
+outline of that time, had given 3.34% on VSS, because the Metal1 rails under
+the Metal5 straps reached TopMetal1 through a single 4-cut stack each. The
+grid now ties them every 37.8 µm with split cuts (run r10).
 
 Clocks
 ------
@@ -282,62 +290,66 @@ shown).
      - Run
    * - ``clk``
      - slow
-     - 2.338
-     - 2.069
-     - 2.968
-     - 0.899
-     - 1.397
-     - 1.118, 2.689
-     - r06
+     - 2.8664
+     - 2.6189
+     - 3.7067
+     - 1.0877
+     - 1.8393
+     - 1.6520, 3.5193
+     - r10
    * - ``clk``
      - typical
-     - 1.491
-     - 1.352
-     - 1.870
-     - 0.518
-     - 0.916
-     - 0.773, 1.726
-     - r06
+     - 1.8036
+     - 1.6421
+     - 2.3323
+     - 0.6902
+     - 1.1413
+     - 1.0417, 2.2326
+     - r10
    * - ``clk``
      - fast
-     - 1.022
-     - 0.929
-     - 1.278
-     - 0.349
-     - 0.646
-     - 0.569, 1.202
-     - r06
+     - 1.2125
+     - 1.0977
+     - 1.5657
+     - 0.4680
+     - 0.7563
+     - 0.7025, 1.5119
+     - r10
    * - ``cpu_clk``
      - slow
-     - 0.825
-     - 0.777
-     - 0.844
-     - 0.067
+     - 0.7138
+     - 0.2643
+     - 0.7929
+     - 0.5285
      - none
-     - 0.669, 0.736
-     - r06
+     - 0.1914, 0.7199
+     - r10
    * - ``cpu_clk``
      - typical
-     - 0.529
-     - 0.494
-     - 0.543
-     - 0.050
+     - 0.4568
+     - 0.1666
+     - 0.5103
+     - 0.3437
      - none
-     - 0.429, 0.478
-     - r06
+     - 0.1240, 0.4677
+     - r10
    * - ``cpu_clk``
      - fast
-     - 0.358
-     - 0.342
-     - 0.367
-     - 0.025
+     - 0.3086
+     - 0.1132
+     - 0.3468
+     - 0.2335
      - none
-     - 0.303, 0.329
-     - r06
+     - 0.0886, 0.3221
+     - r10
 
 ``clk`` reaches 4,916 registers and 12 SRAM clock pins, ``cpu_clk`` 84
 registers. The Liberty views carry this latency in their arcs, so the chip
 times the block's ports from the ``clk`` and ``cpu_clk`` pins.
+
+The ``cpu_clk`` spread is much wider than in r06 (0.529 against 0.067 ns at
+the slow corner), because its earliest register is reached 0.45 ns ahead of
+the mean. That register has not been looked up.
 
 Resets
 ------
@@ -406,8 +418,10 @@ period in ``func``, and every data port gets 20 ns in ``shift``.
      - 20 ns of its domain's clock
 
 The table gives the worst slack of each port group as the Liberty views
-give it, read back with the corner's standalone SDC. Every group meets its
-budget at every corner.
+give it, read back with the corner's standalone SDC
+(``reports/ports_func_CORNER_liberty.rpt``). Every group meets its budget at
+every corner. The standalone SDC of each mode and corner gave the same slack
+as the block's own SDC at all 200 data ports (r10).
 
 .. list-table:: Port slack from the Liberty views, setup / hold (ns)
    :header-rows: 1
@@ -417,60 +431,60 @@ budget at every corner.
      - Typical
      - Fast
      - Run
-   * - ``s_axis`` data, TLAST, TVALID
-     - 1.245 / 0.564
-     - 1.863 / 0.312
-     - 2.200 / 0.177
-     - r06
+   * - ``s_axis`` data, TUSER, TLAST, TVALID
+     - 1.174 / 0.554
+     - 1.836 / 0.304
+     - 2.182 / 0.167
+     - r10
    * - ``s_axis_tready``
-     - 1.311 / 1.142
-     - 1.839 / 0.695
-     - 2.131 / 0.458
-     - r06
+     - 1.557 / 0.951
+     - 2.021 / 0.547
+     - 2.275 / 0.337
+     - r10
    * - ``m_axis`` data, TLAST, TVALID
-     - 4.156 / 0.344
-     - 4.415 / 0.217
-     - 4.550 / 0.138
-     - r06
+     - 3.828 / 0.212
+     - 4.212 / 0.124
+     - 4.425 / 0.072
+     - r10
    * - ``m_axis_tready``
-     - 2.522 / 0.945
-     - 3.462 / 0.562
-     - 3.965 / 0.333
-     - r06
+     - 1.708 / 1.179
+     - 2.936 / 0.709
+     - 3.601 / 0.435
+     - r10
    * - ``reg_*`` inputs
-     - 11.618 / 0.443
-     - 12.168 / 0.242
-     - 12.468 / 0.129
-     - r06
+     - 11.562 / 0.872
+     - 12.114 / 0.516
+     - 12.419 / 0.324
+     - r10
    * - ``reg_ack``, ``reg_rdata``
-     - 12.253 / 0.389
-     - 12.545 / 0.224
-     - 12.708 / 0.131
-     - r06
+     - 12.189 / 0.424
+     - 12.517 / 0.249
+     - 12.687 / 0.150
+     - r10
    * - ``scan_in[0:6]``
-     - 2.334 / 0.793
-     - 3.046 / 0.407
-     - 3.392 / 0.214
-     - r06
+     - 2.337 / 0.859
+     - 3.021 / 0.442
+     - 3.372 / 0.228
+     - r10
    * - ``scan_out[0:6]``
-     - 2.243 / 0.563
-     - 2.947 / 0.328
-     - 3.356 / 0.193
-     - r06
+     - 2.394 / 0.385
+     - 3.022 / 0.213
+     - 3.378 / 0.116
+     - r10
    * - ``scan_in[7]``
-     - 10.430 / 1.069
-     - 10.942 / 0.635
-     - 11.240 / 0.382
-     - r06
+     - 10.511 / 0.996
+     - 10.998 / 0.584
+     - 11.269 / 0.357
+     - r10
    * - ``scan_out[7]``
-     - 10.889 / 0.673
-     - 11.237 / 0.374
-     - 11.417 / 0.231
-     - r06
+     - 10.860 / 0.752
+     - 11.216 / 0.430
+     - 11.408 / 0.259
+     - r10
 
 The same check times the netlist with the block's own SDC and the views'
 SPEF, as sign-off does, and compares. The Liberty views are more optimistic
-than the netlist at the inputs, and within 0.09 ns of it at the outputs:
+than the netlist at the inputs, and within 0.07 ns of it at the outputs:
 
 .. list-table:: Largest optimism of the Liberty views against the netlist (ns)
    :header-rows: 1
@@ -481,33 +495,35 @@ than the netlist at the inputs, and within 0.09 ns of it at the outputs:
      - Worst group
      - Run
    * - slow
-     - 0.117
-     - 0.227
-     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
-     - r06
+     - 0.156
+     - 0.220
+     - ``s_axis`` inputs (setup), ``s_axis`` inputs and ``m_axis_tready``
+       alike (hold)
+     - r10
    * - typical
-     - 0.095
-     - 0.122
-     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
-     - r06
+     - 0.110
+     - 0.127
+     - ``s_axis`` inputs (setup and hold)
+     - r10
    * - fast
+     - 0.081
      - 0.080
-     - 0.067
-     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold)
-     - r06
+     - ``s_axis`` inputs (setup and hold)
+     - r10
 
 The optimism grows with the clock latency inside the block and is largest
-at the slow corner. On ``s_axis_tvalid`` at the slow corner, the view's
-setup arc for a rising input (−0.782 ns) comes within 0.02 ns of the
-netlist's path with the capture clock taken midway between early and late,
-and its hold arc for a falling input (0.920 ns) within 0.01 ns of the
-netlist's path with the early clock. The view thus appears to lose the 5%
-derate split on the block's own clock path, which the netlist timing keeps.
+at the slow corner. The cause was traced on r06 and not again on r10. On
+``s_axis_tvalid`` at the slow corner of r06, the view's setup arc for a
+rising input (−0.782 ns) came within 0.02 ns of the netlist's path with the
+capture clock taken midway between early and late, and its hold arc for a
+falling input (0.920 ns) within 0.01 ns of the netlist's path with the early
+clock. The view thus appears to lose the 5% derate split on the block's own
+clock path, which the netlist timing keeps.
 
-So a top level timed with the Liberty views of r06 must keep 0.12 ns of setup and
-0.23 ns of hold margin at the block's inputs, or time the block flat with
-the Verilog view, the SPEF and the standalone SDC. The netlist's own slack
-at the ports is in ``reports/ports_func_CORNER_netlist.rpt``.
+So a top level timed with the Liberty views of r10 must keep 0.16 ns of
+setup and 0.22 ns of hold margin at the block's inputs, or time the block
+flat with the Verilog view, the SPEF and the standalone SDC. The netlist's
+own slack at the ports is in ``reports/ports_func_CORNER_netlist.rpt``.
 
 The Liberty views were written from the standalone SDC without
 ``set_driving_cell``, because the timing model would otherwise count the
@@ -536,19 +552,19 @@ crosses domains and no lockup latch is needed.
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 702 each
-     - r05 placement, kept in r06
+     - r10 placement
    * - 3, 6
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 703 each
-     - r05 placement, kept in r06
+     - r10 placement
    * - 7
      - ``cpu_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 84
-     - r05 placement, kept in r06
+     - r10 placement
 
 In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
 ``scan_mode`` high. A full load then takes 703 cycles, 28.1 µs. Every clock
@@ -577,23 +593,23 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - Parasitics
      - Run
    * - idle
-     - 8.113
+     - 4.721
      - 0.002
-     - 23.1% (target 15%)
+     - 15.5% (target 15%)
      - flow's extraction
-     - r06, ``power/summary.txt``
+     - r10, ``power/summary.txt``
    * - quarter load
-     - 15.064
+     - 11.374
      - 0.767
-     - 43.0% (target 40%)
+     - 37.3% (target 40%)
      - flow's extraction
-     - r06, ``power/summary.txt``
+     - r10, ``power/summary.txt``
    * - full load
-     - 35.052
+     - 30.467
      - 10.402
      - 100%
      - flow's extraction
-     - r06, ``power/summary.txt``
+     - r10, ``power/summary.txt``
    * - idle, quarter, full load
      - 8.11, 15.06, 35.05
      - not recorded
@@ -601,14 +617,19 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - sign-off's typical extraction
      - r05
 
-Both ratios miss their targets. In the idle run 85% of the standard-cell
-power (6.93 of 8.11 mW) is in the clock tree, which keeps toggling while the
-engines are idle. The replayed netlist matched the RTL's outputs in every
-compared cycle of all three runs (r06).
+The quarter-load ratio meets its target and the idle ratio misses it by half
+a point. In the idle run 75% of the standard-cell power (3.54 of 4.72 mW) is
+in the clock network, and 3.28 mW of that is in the 351 cells of the trunk
+above the clock gates, which keeps toggling while the engines are idle. The
+replayed netlist matched the RTL's outputs in every compared cycle of all
+three runs (2,000 idle, 24,000 each at quarter and full load, r10). r10 was
+not measured with sign-off's extraction, so the last row is still that of
+r05, on the older clock tree.
 
 4,764 of 5,000 flops (95.3%) are behind clock gates, against the target of
-92% (r06, ``power/summary.txt``). r05 gave the same 95.3%. The sign-off command's workload run
-gives 33.08 mW for the whole block at the typical corner (r05).
+92% (r10, ``power/summary.txt``). The sign-off command's workload run
+gives 28.87 mW for the whole block at the typical corner (r10, against
+33.08 mW in r05).
 
 Models and estimates
 --------------------
@@ -622,10 +643,10 @@ These figures rest on estimates:
 - The views' SPEF is the flow's nominal extraction, with wire capacitance
   scaled by 1.12 at the slow corner and 0.88 at the fast one, as the flow
   times them. Resistance is not scaled. The sign-off command extracts on its
-  own, and the r06 port slacks have not been compared with its run.
-- The r06 power figures use the flow's extraction (``6_final.spef``), because
-  no sign-off extraction of r06 was read for them. They agree with the r05
-  figures from sign-off's typical extraction to 0.01 mW.
+  own, and the r10 port slacks have not been compared with its run.
+- The r10 power figures use the flow's extraction (``6_final.spef``), because
+  no sign-off extraction of r10 was read for them. They have not been
+  compared with a run on sign-off's extraction.
 - The IR drop assumes the chip's TopMetal2 pattern given under Supply.
 - The Liberty views are optimistic at the inputs by the amounts in the table
   under Port timing.
@@ -633,22 +654,36 @@ These figures rest on estimates:
 Open items
 ----------
 
-- The block is not signed off. The r05 sign-off run misses hold by up to
-  0.158 ns on 15 to 24 endpoints, clock-pin slew on 7 pins, one capacitance
-  limit and the VSS drop. The hold misses are on internal paths, not at the
-  ports.
-- The views come from r06, whose outline (2,136.00 × 1,425.06 µm) is smaller
-  than the outline fixed at RTL freeze. The next layout takes the frozen
-  outline, so every r06 figure here changes with it.
+- The block is not signed off. The r10 sign-off run misses clock-pin slew at
+  the typical corner on 1 of 5,000 pins (186.4 ps against 150 ps,
+  ``u_loader/load_old[19]``) and the capacitance limit at the slow corner on
+  5 pins, all loader register outputs (worst ``u_loader/load_new[29]`` Q,
+  332.8 fF against 300 fF). Setup and hold are met at every corner in both
+  modes, and LVS passes. The flow's own extraction of r10 leaves +0.002 ns
+  of setup slack and +0.183 ns of hold slack at the slow corner, and
+  +0.027 ns of hold slack at the fast one.
+- The r10 sign-off run also marks its slack and IR steps as failed. Nothing
+  fails under them, but the pending list of commit 3386b3e still held the
+  r05 hold and VSS rows, and the sign-off command fails a pending row under
+  which nothing fails. Those rows have been taken off the list since.
+- The kit's DRC deck passes the r10 layout (sign-off release run, 2,039 s),
+  and the router reported 0 markers.
+- The floorplan check failed in r10, placed and routed, on one item, supply
+  wires on Metal1 to TopMetal1. The only supply shapes of the r10 DEF on
+  Metal2 to Metal4 are the grid's minimum-area patches (``DRCFILL``) at via
+  stacks, which the check of commit 3386b3e counted as wires. The check now
+  leaves them out, and run again on the r10 DEFs it passes (52.9% placed,
+  56.1% routed).
+- The idle power ratio misses its target (15.5% against 15%, r10).
 - The Liberty views are optimistic at the inputs, as given under Port timing.
 - The Liberty views list VDD and VSS as plain input pins with no capacitance,
   not as supply pins, as the timing model writes them.
 - The LEF view leaves a 10.71 µm strip along the north edge without
   obstructions.
-- The power ratios miss their targets.
 - The power reports do not record which parasitics they were measured with.
   The power summary names them only when ``FINAL_SPEF`` is given to
-  ``make views``, and r06 was measured with ``build/candytuft_mf/6_final.spef``.
+  ``make views``. ``make signoff`` gives it, and r10 was measured with
+  ``build/candytuft_mf/6_final.spef``.
 - ``make views`` collects the results of ``make power-ratio`` and
   ``make gated-flops`` and fails without them, so those checks must run on
   the final database first.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record here. ``signoff.csv`` holds
-the main figures of r05 as the sign-off command wrote them with
+the main figures of r10 as the sign-off command wrote them with
 ``--record``; later runs must stay within 2% of it. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
@@ -110,3 +110,13 @@ uncertainty unless a record says otherwise.
      - 0 router markers
      - not recorded
      - not recorded
+   * - ``r10`` run of record, ``make signoff`` from a clean checkout
+     - 3386b3e (verdict at 44b952e)
+     - GDS, ECO, full sign-off, own checks, views
+     - +0.002 (sign-off, max RC)
+     - 0
+     - met; +0.027 fast (flow extraction)
+     - 0
+     - 0 (DRC deck), antenna clean
+     - 0.759 cells, 56.1% utilization
+     - 48,228 placed
