@@ -7,77 +7,102 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Routed layout of the frozen RTL](runs/images/r05_final_layout.png)
+![Routed layout of run r10](runs/images/r10_final_layout.png)
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit 0fbb48b (specification, RTL freeze). Its
-layout (run r05) is routed to GDS with no DRC violation and passes LVS,
-gate-level simulation, equivalence, the rtl comparison, crossings, power
-and setup at every corner in both modes. The block is **not signed off**:
-the full sign-off run misses hold by up to 0.158 ns on 15 to 24 endpoints,
-clock-pin slew on 7 pins, one capacitance limit, the VSS drop (3.34%
-against 3%) and the antenna rule on one net, which the routing stage now
-repairs (run r06). Each open miss stands in
-`signoff/pending` with its figure and cause, and below under open items.
-Of the project's own checks, the power ratios miss both targets on the
-routed netlist (23.1% idle, 43.0% quarter load), because the clock tree
-keeps toggling when the engines are idle; the others pass.
-The figures name the run that gave them: r05 (RTL of commit 0fbb48b,
-flow of commit 86e1672) and r06 (commit 014672f). The run records are in
-`runs/`.
+Release 1.0 is the commit that adds this section, tagged `release-1.0`.
+Its layout is run r10, made by one
+`make signoff` from a clean checkout of commit 3386b3e (RTL frozen at
+commit 0fbb48b, 12 threads), and judged again at commit 44b952e with the
+pending list that run left behind. The figures below come from run r10
+unless a row says otherwise. The block is **not signed off**: setup, hold, DRC, LVS, IR drop, gate-level
+simulation, equivalence and every other check of the sign-off command pass,
+while clock-pin slew on one pin and capacitance on five pins stay open in
+`signoff/pending`, and the project's idle power ratio misses its target by
+half a point (15.5% against 15%).
+The release check of the sign-off command (`signoff run --release`) on the
+r10 database gave SIGNOFF FAIL, on the two open rows, on the slack and IR
+rows that the pending list still held then, and on the record check, which
+compares with the figures recorded before r10. The run records are in `runs/`.
 
 Flat timing across a hierarchy does not apply, because the block is signed
 off flat at one level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns at slow corner | setup met at every corner, worst +0.027 ns slow with maximum RC; hold −0.158 ns slow, −0.057 ns fast and typical (15 to 24 endpoints) | r05 sign-off |
-| Block interval | ≤ 6,000 cycles | 5,531 cycles | r05 sign-off, bench `throughput` |
-| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r05 sign-off, bench `workload` |
-| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4) | r05 sign-off |
-| Utilization | 53% in a 1.5:1 outline | outline at freeze 2,186.40 × 1,459.08 µm die, 2,166.24 × 1,436.40 µm core; layout 2,136.00 × 1,425.06 µm die, 55.5% placed, 58.7% routed | r05 |
-| Beam input, TREADY | 5.53 ns each way | met at every corner | r05 sign-off |
-| Detection output | 3.4 ns each way | met at every corner | r05 sign-off |
-| Register port | 11.25 ns each way | met at every corner | r05 sign-off |
-| Clock-pin slew | 150 ps at typical | 163 ps on 7 of 5,000 pins | r05 sign-off |
-| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r05, `gated-flops` |
-| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r05, `multiplier-toggles` |
-| Idle power | ≤ 15% of full load | 23.1% on the routed netlist (placed netlist, ideal clocks: 6.9%) | r05, `power-ratio` |
-| Quarter-load power | ≤ 40% of full load | 43.0% on the routed netlist (placed netlist: 31.3%) | r05, `power-ratio` |
-| Power | | 33.08 mW on the workload run, typical corner | r05 sign-off |
-| Static IR drop | 3% per rail | 2.33% VDD, 3.34% VSS | r05 sign-off |
-| Grid current density | DC limits of the technology LEF | worst 71.2% of its limit (a VSS Metal1 rail) | r05, `grid-current` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | r05 sign-off |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r05 sign-off |
+| Clock | 8.51 ns at slow corner | setup and hold met at every corner in both modes; worst setup +0.002 ns slow with maximum RC, worst hold +0.027 ns fast (flow extraction) | r10 sign-off |
+| Block interval | ≤ 6,000 cycles | 5,531 cycles | r10 sign-off, bench `throughput` |
+| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r10 sign-off, bench `workload` |
+| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4); 48,228 placed after the tree and repairs | r10 |
+| Utilization | 53% in a 1.5:1 outline | die 2,186.40 × 1,459.08 µm (1.498:1), core 2,166.24 × 1,436.40 µm; 52.9% placed, 56.1% routed | r10, `check-floorplan` |
+| Beam input, TREADY | 5.53 ns each way | met at every corner | r10 sign-off |
+| Detection output | 3.4 ns each way | met at every corner | r10 sign-off |
+| Register port | 11.25 ns each way | met at every corner | r10 sign-off |
+| Clock-pin slew | 150 ps at typical | 186.4 ps on 1 of 5,000 pins, the others within 150 ps | r10 sign-off |
+| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r10, `gated-flops` |
+| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r10, `multiplier-toggles` |
+| Idle power | ≤ 15% of full load | 15.5% on the routed netlist (4.72 of 30.47 mW), missed; 13.8% at the clock stage | r10, `power-ratio` |
+| Quarter-load power | ≤ 40% of full load | 37.3% on the routed netlist (11.37 mW) | r10, `power-ratio` |
+| Power | | 28.87 mW on the workload run, typical corner | r10 sign-off |
+| Static IR drop | 3% per rail | 0.13% VDD, 0.10% VSS | r10 sign-off |
+| Grid current density | DC limits of the technology LEF | worst 15.2% of its limit | r10, `grid-current` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r10 sign-off |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r10 sign-off |
+
+The size check of the sign-off command holds the synthesized count to 1.5
+times its planned-size setting of 64,000 cells. That setting is set high on
+purpose, since synthesis settings alone move the count by up to half, and
+it does not restate the specification's estimate of about 32,000 cells,
+against which the table above compares the count.
+
+## Closed in this release
+
+- Timing: setup and hold at the slow, typical and fast corners in both
+  modes. The SRAM write data that missed hold in r05 now has its clock
+  taps on the macro's own side, with more hold margin at routing, and the
+  ECO stage repairs what remains on the routed extraction (run r10: hold
+  from −0.048 to +0.027 ns at the fast corner, 34 cells, 0 router markers).
+- Static IR drop: 0.13% VDD and 0.10% VSS, against 2.33% and 3.34% in r05.
+  The rails under the Metal5 straps had reached TopMetal1 only through one
+  4-cut stack each; split cuts now tie them every 37.8 µm.
+- DRC, LVS, antenna, gate-level simulation, equivalence, the rtl
+  comparison and crossings on the r10 layout (see the run record for the
+  sign-off lines).
+- The outline is the one fixed at RTL freeze, and `check-floorplan` holds it.
+- The bench closes the gaps of r05: mutants 18, 19 and 29 are caught, and
+  the three left (15, 98, 108) are argued in `tb/README.rst` (run r07).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model and script tests, bench with coverage and mutants on the sign-off tool, flow through placement with its checks, early sign-off on the placed database, floorplan check, power feed points |
-| `make signoff` | layout to GDS, hand-off views, the full sign-off run and the project's own checks, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make layout` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS under `build/` |
-| `make views` | LEF, Liberty, Verilog, SPEF, SDC and GDS for the chip in `build/views/` |
+| `make signoff` | layout to GDS, then the full sign-off run beside the project's own checks and the hand-off views, then the grid-current check and the drop maps, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make layout` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS under `build/` |
+| `make views` | GDS, LEF, netlists, Liberty, SPEF, standalone SDC and power reports for the chip in `build/views/` |
 | `make cases` | rewrites the bench cases from the reference model |
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
-it. It takes about 12 minutes on 4 threads. `build/` may be a link to a cache
-folder, and every stage reruns when the content of its inputs changes.
+it. It takes about 15 minutes on 3 threads. `build/` may be a link to a cache
+folder, and every stage reruns when the content of its inputs changes. The
+layout stages write `build/candytuft_mf/reports/*_summary.rpt`, and the ECO
+stage (`5_2_eco`) keeps the routed database as it is when its extraction
+meets every check.
 
 The project's own checks, beyond the sign-off command:
 
 | Target | Check |
 |---|---|
+| `check-floorplan`, `check-floorplan-routed` | outline, utilization, keep-outs, pin sides, macro orientation, layers, scan chains, on the placed and the routed design |
 | `four-state` | Icarus simulation from unknown inputs: no control output unknown after reset |
 | `scan-shift` | a pattern through every scan chain of the stitched netlist |
 | `gds-layers` | no shape on TopMetal2 |
 | `grid-current` | every grid segment and via within the technology LEF's DC current limits |
 | `gated-flops` | share of flops behind clock gates |
 | `multiplier-toggles` | multiplier operands change only with a valid operation |
-| `power-ratio` | idle and quarter-load standard-cell power against full load, typical corner |
-| `check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan chains |
+| `power-ratio` | idle and quarter-load standard-cell power against full load, typical corner, with the clock network's split |
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at typical.
@@ -98,44 +123,35 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The misses of the r05 sign-off run, each in `signoff/pending` but the antenna
-one that r06 mends:
+Each open miss of the sign-off command stands in `signoff/pending` with its
+figure, cause and the three attempts made on it.
 
-- Hold misses of up to 0.158 ns, mostly write data into inverse_bank1,
-  whose routed clock arrives later than the global-route estimate that the
-  last hold repair used. The fix is a repair on the routed extraction; an
-  ECO of that kind did not complete (run record r05), so the flow has none.
-- Clock-pin slew of 163 ps at typical on 7 pins behind slew buffers, and
-  one pin over its capacitance limit (303.2 fF against 300).
-- The VSS drop of 3.34% at the west end of the forward engine strip, with
-  the chip's TopMetal2 straps at the pitch assumed in the integration notes.
-  The block's straps need a closer pitch there.
-- One net was over the antenna ratio in the r05 layout. The routing stage
-  now repeats its antenna repair until clean, and the layout it gives
-  passes the antenna check (run r06, a partial sign-off run; DRC and LVS
-  were not rerun on it).
-
-Beyond those:
-
-- The power ratios miss on the routed netlist: idle 23.1% of full load
-  (target 15%) and quarter load 43.0% (target 40%), measured at the typical
-  corner with the sign-off extraction. In the idle window 85% of the
-  standard-cell power (6.9 of 8.1 mW) is in the clock tree: the chain of
-  buffers that sets the registers 0.75 ns after the SRAM clocks, the tree
-  above the clock gates, and the balance buffers, which sit at the gates'
-  clock pins. The placed netlist with ideal clocks gave 6.9% and 31.3%. The
-  fix is a tree with the balance delay behind the gates and a smaller
-  always-on trunk.
-- The locked planned size of 64,000 cells is twice the requirements'
-  estimate of about 32,000, so the size check is looser than the plan. The
-  count is compared with 32,000 here.
-- Four mutants over all modules and two in control logic survive; the
-  bench's limitations in `tb/README.rst` give the reason for each.
-- The r05 run was made stage by stage on a copy of the tree with the flow
-  of commit 86e1672, not by one `make signoff` from a clean checkout.
-  `make signoff` from this commit repeats the antenna repair and builds no
-  ECO stage, which gives the r06 layout, and it has not yet been run end to
-  end.
-- The hand-off views (`make views`) were built from the r06 layout, each
-  corner's Liberty in a session of its own (slow, typical, fast). They are
-  not from a signed-off layout and are not part of the repository.
+- Idle power is 15.5% of full load on the routed netlist (target 15%;
+  quarter load 37.3% meets its 40%). In the idle window the always-on clock
+  trunk takes 3.28 mW, about two fifths more than the clock stage estimated,
+  and the registers' own clock pins 1.18 mW. Three trees were tried (r05
+  23.1% routed, r08 13.8% at the clock stage, r10 15.5% routed). A coarse
+  clock gate at the head of each large unit would take most of the trunk
+  out of the idle window, but that is an RTL change after freeze, with its
+  own review, and it is not made in this release.
+- Clock-pin slew at typical is 186.4 ps on one register of the loader
+  (limit 150 ps). The clock stage repairs to 0.12 ns at slow on estimated
+  wires, and this leaf came out slower once routed.
+- Five loader register outputs are over their capacitance limit at the slow
+  corner (worst 332.8 fF against 300), after the repair at global route and
+  again in the ECO stage.
+- The ECO stage routes every signal net again, because a detailed route of
+  only the changed nets fails in a new session (DRT-1010 at SRAM pins and
+  ports, run r09). It took 27 minutes in r10 and moved setup at the slow
+  corner from +0.102 to +0.002 ns, which leaves that corner without margin.
+- The power ratios of the own check and of the views' power reports are
+  read on the flow's own typical extraction, so that they run beside the
+  sign-off run.
+- The Liberty views read optimistic at the inputs against the netlist timed
+  with the same parasitics (see the integration notes); the views report the
+  difference and fail only on a view that does not load or time.
+- Three mutants survive (15, 98, 108), each argued in `tb/README.rst`
+  without a proof.
+- The own floorplan checks failed in the r10 run on a defect of their own
+  (the grid's minimum-area patches counted as supply wires); with the fix
+  of commit 1367a92 they pass on the r10 layout.
