@@ -11,20 +11,21 @@ IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`.
-Its layout is run r10, made by one
-`make signoff` from a clean checkout of commit 3386b3e (RTL frozen at
-commit 0fbb48b, 12 threads), and judged again at commit 44b952e with the
-pending list that run left behind. The figures below come from run r10
-unless a row says otherwise. The block is **not signed off**: setup, hold, DRC, LVS, IR drop, gate-level
+Release 1.0 is the commit tagged `release-1.0`.
+Its layout is run r10, made by one `make signoff` from a clean checkout of
+commit 3386b3e (RTL frozen at commit 0fbb48b, 12 threads) and judged again
+at commit 44b952e with the pending list that run left behind. The figures
+below come from run r10 unless a row says otherwise.
+
+The block is **not signed off**. Setup, hold, DRC, LVS, IR drop, gate-level
 simulation, equivalence and every other check of the sign-off command pass,
 while clock-pin slew on one pin and capacitance on five pins stay open in
 `signoff/pending`, and the project's idle power ratio misses its target by
-half a point (15.5% against 15%).
-The release check of the sign-off command (`signoff run --release`) on the
-r10 database gave SIGNOFF FAIL, on the two open rows, on the slack and IR
-rows that the pending list still held then, and on the record check, which
-compares with the figures recorded before r10. The run records are in `runs/`.
+half a point (15.5% against 15%). The release check of the sign-off command
+(`signoff run --release`) on the r10 database gave SIGNOFF FAIL, on the two
+open rows, on the slack and IR rows that the pending list still held then,
+and on the record check, which compares with the figures recorded before
+r10. The run records are in `runs/`.
 
 Flat timing across a hierarchy does not apply, because the block is signed
 off flat at one level.
