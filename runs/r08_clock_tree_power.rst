@@ -1,5 +1,5 @@
 r08: clock tree for idle power
-=============================
+==============================
 
 Run r05 missed both power ratios on the routed netlist (idle 23.1%, quarter
 load 43.0%), and 85% of its idle power was in the clock tree. This run

@@ -1,5 +1,5 @@
 r09: routed trial of the new clock tree, and the ECO stage on r06
-================================================================
+=================================================================
 
 Two runs were made side by side before the run of record. The first routed
 the r08 tree with the rail fix in the power grid (flow commit 2e3daa4, on the

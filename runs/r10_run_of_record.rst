@@ -15,6 +15,9 @@ alone (the sign-off command fails a row under which nothing fails). The
 rows were taken out at commit 44b952e, and the same database was judged
 again by a full sign-off run from a clean checkout of that commit (result
 below). ``signoff run --release`` on the same database gave SIGNOFF FAIL.
+The make target itself ended with an error, as it must when anything
+fails: besides the sign-off verdict, the two floorplan checks and the power
+ratio failed (see Own checks).
 
 Stages
 ------
