@@ -131,7 +131,20 @@ not record, so its record check fails on every figure that r10 moved
 The verdict run at commit 44b952e (``--record -j 4``), with the pending
 list that holds only the clock-pin slew and capacitance rows::
 
-    (still running when this record was written)
+    PASS  slack        42 of 42 items passed, 590 s
+    OPEN  electrical   17 of 19 items passed, 580 s
+    OPEN  clocks       14 of 16 items passed, 2098 s
+    PASS  lvs          11 of 11 items passed, 1223 s
+    PASS  power        4 of 4 items passed, 1967 s
+    PASS  ir           2 of 2 items passed, 3630 s
+
+At the time of this commit the verdict run had passed every other check it
+had finished (lock, design, size, structure, equiv, crossings, placement,
+antenna, grid, bench, parasitics, corners, routing, constrained,
+exceptions, sdc, macros, coverage), with slack and IR now clean and only the
+two listed rows open. It was still running DRC, gate-level simulation, the
+rtl comparison, mutants, goals and record, so its final verdict line is not
+recorded here. The same database passed all of those in the r10 run itself.
 
 Against r05:
 
