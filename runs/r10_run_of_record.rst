@@ -13,8 +13,8 @@ That sign-off run still carried the pending rows for slack and IR from r05,
 and both checks now pass, so it ended with SIGNOFF FAIL on those two rows
 alone (the sign-off command fails a row under which nothing fails). The
 rows were taken out at commit 44b952e, and the same database was judged
-again by a full sign-off run from a clean checkout of that commit (result
-below). ``signoff run --release`` on the same database gave SIGNOFF FAIL.
+again by a full sign-off run from a clean checkout of that commit: SIGNOFF
+OPEN, with only the clock-pin slew and capacitance rows open. ``signoff run --release`` on the same database gave SIGNOFF FAIL.
 The make target itself ended with an error, as it must when anything
 fails: besides the sign-off verdict, the two floorplan checks and the power
 ratio failed (see Own checks).
@@ -138,13 +138,16 @@ list that holds only the clock-pin slew and capacitance rows::
     PASS  power        4 of 4 items passed, 1967 s
     PASS  ir           2 of 2 items passed, 3630 s
 
-At the time of this commit the verdict run had passed every other check it
-had finished (lock, design, size, structure, equiv, crossings, placement,
-antenna, grid, bench, parasitics, corners, routing, constrained,
-exceptions, sdc, macros, coverage), with slack and IR now clean and only the
-two listed rows open. It was still running DRC, gate-level simulation, the
-rtl comparison, mutants, goals and record, so its final verdict line is not
-recorded here. The same database passed all of those in the r10 run itself.
+    PASS  drc          3 of 3 items passed, 4222 s
+    PASS  rtl          6 of 6 items passed, 4270 s
+    PASS  mutants      2 of 2 items passed, 4491 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN candytuft_mf (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF OPEN with only the two listed rows open, each with
+its three attempts in the pending list. Its recorded figures equal those of
+the r10 run.
 
 Against r05:
 

@@ -17,9 +17,10 @@ commit 3386b3e (RTL frozen at commit 0fbb48b, 12 threads) and judged again
 at commit 44b952e with the pending list that run left behind. The figures
 below come from run r10 unless a row says otherwise.
 
-The block is **not signed off**. Setup, hold, DRC, LVS, IR drop, gate-level
-simulation, equivalence and every other check of the sign-off command pass,
-while clock-pin slew on one pin and capacitance on five pins stay open in
+The block is **not signed off**: the sign-off verdict at commit 44b952e is
+SIGNOFF OPEN. Setup, hold, DRC, LVS, IR drop, gate-level simulation,
+equivalence and every other check of the sign-off command pass, while
+clock-pin slew on one pin and capacitance on five pins stay open in
 `signoff/pending`, and the project's idle power ratio misses its target by
 half a point (15.5% against 15%). The release check of the sign-off command
 (`signoff run --release`) on the r10 database gave SIGNOFF FAIL, on the two
