@@ -10,6 +10,10 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 }
 
 read_db $::env(POWER_ODB)
+# The databases measured here hold a clock tree, so the clocks are
+# propagated: the clock wires then get their estimated capacitance, and the
+# clock pins their real slew, which sets the cells' internal power.
+set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 
 # parasitics
