@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
 read_db $build_dir/3_place.odb
 read_constraints $func_sdc
 set_parasitics
@@ -9,24 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
-
-proc is_clock_gate {inst} {
-  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
-}
-
-proc is_register {inst} {
-  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
-}
-
-proc loads_of {net} {
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
 
 # clock gates beside their registers
 # Each gate moves to the centre of the registers it clocks, so that its own
@@ -76,9 +59,6 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc sta_pin {pin} {
-  return [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-}
 
 # fanout on the tree
 # Liberty's fanout limit of 8 holds on clock nets too, and the builder leaves
@@ -161,101 +141,13 @@ utl::info FLW 52 "$moved_gates clock gates moved to their branch roots"
 detailed_placement
 estimate_parasitics -placement
 
-# clock pin slew
-# Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
-# about 185 ps at the slow corner on these wires. Routed clock wires have
-# come out slower than estimated here by up to half again (0.149 ns
-# estimated, 0.220 ns routed), so each driver whose register or clock gate
-# clock pins see more than 0.12 ns at the slow corner is made a size larger.
-# A gate, or a largest buffer whose registers are spread so far that the wire
-# itself slows the edge, gets its registers split into two groups along the
-# wider side, each behind a buffer at its centre. Up to three rounds.
+# Clock pin slew before balancing (repair_clock_slew)
+# Routed clock wires have come out slower than estimated here by up to half
+# again (0.149 ns estimated, 0.220 ns routed), so the limit here is 0.12 ns
+# at the slow corner, and the routing stage repairs again on its routes.
 set slow_clock_slew 0.12
 set clock_slew_cells 0
-proc centre_of {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] pin_x pin_y
-    set x [expr {$x + $pin_x / double([llength $pins])}]
-    set y [expr {$y + $pin_y / double([llength $pins])}]
-  }
-  return [list $x $y]
-}
-
-proc repair_clock_slew {} {
-  global slow_clock_slew clock_slew_cells dbu
-  set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-  for {set round 0} {$round < 3} {incr round} {
-    set drivers {}
-    foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
-      if {[get_property $pin slew_max_rise] <= $slow_clock_slew} {
-        continue
-      }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set drivers [$driver getInst] $net
-        }
-      }
-    }
-    if {[dict size $drivers] == 0} {
-      break
-    }
-    # Held buffers that grow are released first, and the estimate is renewed,
-    # because a status change leaves the parasitics stale for the resizer.
-    set released {}
-    dict for {inst net} $drivers {
-      if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size < 16 &&
-          [$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        lappend released $inst
-      }
-    }
-    estimate_parasitics -placement
-    set split_nets {}
-    dict for {inst net} $drivers {
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
-        replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
-        incr clock_slew_cells
-      } else {
-        lappend split_nets $net
-      }
-    }
-
-    # A resized cell leaves the estimate stale for insert_buffer.
-    estimate_parasitics -placement
-    foreach net $split_nets {
-      set loads [loads_of $net]
-      if {[llength $loads] < 2} {
-        continue
-      }
-      set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
-      set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set keyed [lmap pin $loads {list [lindex [[$pin getInst] getLocation] $axis] $pin}]
-      set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-      set half [expr {[llength $sorted] / 2}]
-      foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        lassign [centre_of $group] x y
-        set name slew_buffer_[incr clock_slew_cells]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $group {sta_pin $pin}] \
-          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_clk
-      }
-    }
-    detailed_placement
-    foreach inst $released {
-      $inst setPlacementStatus FIRM
-    }
-    estimate_parasitics -placement
-    utl::info FLW 54 "clock slew round $round: [dict size $drivers] drivers above $slow_clock_slew ns"
-  }
-}
-
-# Clock pin slew before balancing
-repair_clock_slew
+repair_clock_slew -placement
 
 # Clock arrival at the slow corner, on the late path
 proc arrival {pin} {
@@ -322,6 +214,66 @@ proc branch_arrival {registers} {
   return [mean [lmap pin $registers {arrival $pin}]]
 }
 
+# Registers at the ports: their clock pins, keyed by STA pin. Clock gates
+# that an input enables are left out, since they are no registers.
+proc clock_pin_of {object} {
+  set inst [sta::sta_to_db_inst [$object instance]]
+  if {![is_register $inst]} {
+    return ""
+  }
+  return [sta::find_pin "[$inst getName]/CLK"]
+}
+
+proc find_port_registers {} {
+  set port_registers [dict create]
+  set core_inputs [get_ports {s_axis_* m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set core_outputs [get_ports {s_axis_tready m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  foreach path [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path pin]
+    if {![sta::Pin_is_top_level_port $pin] && [clock_pin_of $pin] ne ""} {
+      dict set port_registers [clock_pin_of $pin] 1
+    }
+  }
+  foreach path [find_timing_paths -to $core_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+    set start [lindex [[$path path] pins] 0]
+    if {![sta::Pin_is_top_level_port $start] && [clock_pin_of $start] ne ""} {
+      dict set port_registers [clock_pin_of $start] 1
+    }
+  }
+  return $port_registers
+}
+
+# Branches outside the gates that may stay early
+# Delay ahead of a branch outside the clock gates toggles in every idle
+# cycle, and most of these registers are control flops whose inputs have
+# several ns to spare. Such a branch is left at its own arrival when none of
+# its registers is at a port (the port budgets count from the registers'
+# mean arrival), none starts a path to an SRAM input (hold there is already
+# repaired against an SRAM clock taken early), and each register's data
+# input has at least early_setup_slack of setup slack now. That bound is
+# the largest deficit of any branch (the launching branch may still be
+# delayed by as much), 0.6 ns that setup reads worse at global route, and
+# 0.4 ns of margin. Hold from these registers into later branches is
+# repaired with the rest.
+proc may_stay_early {registers} {
+  global port_registers macro_inputs early_setup_slack
+  foreach pin $registers {
+    if {[dict exists $port_registers [sta_pin $pin]]} {
+      return 0
+    }
+    set name [[$pin getInst] getName]
+    set slack [get_property [sta::find_pin $name/D] slack_max]
+    if {[string is double -strict $slack] && $slack < $early_setup_slack} {
+      return 0
+    }
+    if {[llength [find_timing_paths -from [sta_pin $pin] -to $macro_inputs -path_delay min]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Gated branches come out of the tree up to 0.8 ns apart, because the builder
 # balances the gates only roughly. Every branch that is early is delayed by
 # one buffer a round until it is within 60 ps of the target, the mean arrival
@@ -337,6 +289,21 @@ dict for {entry registers} $branches {
 set all [lsort -real $all]
 set target [mean [lrange $all [expr {int(0.9 * [llength $all])}] end]]
 set balance_buffers 0
+
+set port_registers [find_port_registers]
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"]
+set largest_deficit [expr {$target - [lindex $all 0]}]
+set early_setup_slack [expr {$largest_deficit + 1.0}]
+set early_branches [dict create]
+set early_registers 0
+dict for {entry registers} $branches {
+  if {![is_clock_gate [[lindex $entry 0] getInst]] && [may_stay_early $registers]} {
+    dict set early_branches $entry 1
+    incr early_registers [llength $registers]
+  }
+}
+utl::info FLW 56 [format "%d branches outside the gates (%d registers) stay early, setup slack %.2f ns or more" \
+  [dict size $early_branches] $early_registers $early_setup_slack]
 
 # A delay cell costs less power than the chain of buffers it replaces. The
 # delays are those of the slow corner into a single buffer input.
@@ -354,7 +321,7 @@ proc delay_cell {deficit} {
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
   dict for {entry registers} [clk_branches] {
-    if {$target - [branch_arrival $registers] < 0.06} {
+    if {$target - [branch_arrival $registers] < 0.06 || [dict exists $early_branches $entry]} {
       continue
     }
     set deficit [expr {$target - [branch_arrival $registers]}]
@@ -394,7 +361,7 @@ for {set round 0} {$round < 12} {incr round} {
 
 # Clock pin slew, repaired once before the branches are balanced and again
 # after, on the balance buffers.
-repair_clock_slew
+repair_clock_slew -placement
 
 # SRAM clock taps
 # Each macro gets its own buffer beside its clock pins, fed from the point of
@@ -588,35 +555,9 @@ proc slack_summary {delay corner} {
   return [list [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
 }
 
-# Clock gates that an input enables are left out, since they are no registers.
-proc clock_pin_of {object} {
-  set inst [sta::sta_to_db_inst [$object instance]]
-  if {![is_register $inst]} {
-    return ""
-  }
-  return [sta::find_pin "[$inst getName]/CLK"]
-}
-
 set register_pins {}
 dict for {entry pins} [clk_branches] {
   lappend register_pins {*}[lmap pin $pins {sta_pin $pin}]
-}
-
-set port_registers [dict create]
-set core_inputs [get_ports {s_axis_* m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {s_axis_tready m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-foreach path [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 \
-                -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [$path pin]
-  if {![sta::Pin_is_top_level_port $pin] && [clock_pin_of $pin] ne ""} {
-    dict set port_registers [clock_pin_of $pin] 1
-  }
-}
-foreach path [find_timing_paths -to $core_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
-  set start [lindex [[$path path] pins] 0]
-  if {![sta::Pin_is_top_level_port $start] && [clock_pin_of $start] ne ""} {
-    dict set port_registers [clock_pin_of $start] 1
-  }
 }
 
 set summary [open $report_dir/4_cts_summary.rpt w]
@@ -652,6 +593,8 @@ if {[dict size $port_registers] > 0} {
   puts $summary [format "%-34s %10.3f %10.3f" "port registers, latest - mean ns" [dict get $port_high slow] [dict get $port_high fast]]
 }
 puts $summary [format "%-34s %10d" "balance buffers" $balance_buffers]
+puts $summary [format "%-34s %10d" "branches left early" [dict size $early_branches]]
+puts $summary [format "%-34s %10d" "registers left early" $early_registers]
 
 puts $summary ""
 puts $summary "SRAM clock, ahead of the registers' mean arrival"

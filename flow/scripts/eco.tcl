@@ -108,7 +108,9 @@ if {$violations == 0} {
 
   # The hold buffers must not take the setup margin that the slow corner has.
   release_scan
-  repair_design -slew_margin 10 -cap_margin 10
+  # Capacitance keeps 30% margin: the resizer buffers along straight-line
+  # trees, and the new routes of the nets it splits are not known here.
+  repair_design -slew_margin 10 -cap_margin 30
   repair_timing -setup -setup_margin 0.15
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.15
 

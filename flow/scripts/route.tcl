@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -47,11 +48,25 @@ utl::info FLW 60 [format "global route: setup %.3f ns, hold %.3f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/5_route_grt_setup.rpt
 
+# clock pin slew on the global routes
+# The clock tree stage estimates wires along straight lines, but a clock
+# wire between registers on both sides of a macro is routed around it: in
+# run r10 a loader leaf reached 0.24 ns at the slow corner, estimated under
+# 0.12 ns. The tree's repair (repair_clock_slew) runs again here on the
+# global routes, against 0.15 ns at the slow corner, where sign-off's 150 ps
+# at the typical corner is about 0.185 ns.
+set slow_clock_slew 0.15
+set clock_slew_cells 0
+repair_clock_slew -global_routing
+utl::info FLW 63 "$clock_slew_cells clock cells resized or added for clock pin slew on the global routes"
+
 # repair on global-route parasitics
 # Only the nets that repair touches are routed again. repair_design honours
 # Liberty's fanout limit of 8 only when it is set explicitly, and the margins
 # keep slew and capacitance inside their limits once the nets are routed and
-# extracted. Setup gets 0.15 ns of margin for the change from global-route
+# extracted. Capacitance keeps half its limit as margin, because the resizer
+# buffers along straight-line trees, and in run r10 register outputs routed
+# around a macro came out at up to 2.5 times that length. Setup gets 0.15 ns of margin for the change from global-route
 # estimates to extracted wires, and hold 0.15 ns, because routed clocks have
 # reached some scan-chain and SRAM input pins up to 0.26 ns later than
 # estimated here.
@@ -66,7 +81,7 @@ global_route -start_incremental
 set_max_fanout 8 [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 50
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
@@ -82,7 +97,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 50
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports scan_en]
