@@ -60,6 +60,68 @@ proc split_loads {loads} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
+# The input pins on the clock tree: register and clock gate clock pins, and
+# the inputs of the tree's buffers and delay cells, walked from the ports.
+proc clock_tree_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set nets [dict create]
+  set queue [lmap port {clk cpu_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach pin [loads_of $net] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_register $inst] || [is_clock_gate $inst]} {
+        if {[[$pin getMTerm] getName] eq "CLK"} {
+          lappend pins $pin
+        }
+        if {[is_clock_gate $inst]} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [$inst getFirstOutput] ne "NULL"} {
+        lappend pins $pin
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# A point moved out of any macro and its halo, to the nearest side, where the
+# rows are.
+proc outside_macros {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $macro_halo - 2.0}]
+    set y1 [expr {[$box yMin] / double($dbu) - $macro_halo - 2.0}]
+    set x2 [expr {[$box xMax] / double($dbu) + $macro_halo + 2.0}]
+    set y2 [expr {[$box yMax] / double($dbu) + $macro_halo + 2.0}]
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc distance_um {pin x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$pin getInst] getLocation] pin_x pin_y
+  return [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+}
+
 # clock pin slew
 # Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
 # about 185 ps at the slow corner on these wires. Each driver whose register
@@ -69,15 +131,35 @@ proc split_loads {loads} {
 # into two groups (split_loads), each behind a buffer at its centre. Up to
 # three rounds. The estimate is -placement in the clock tree stage and
 # -global_routing in the routing stage, where the routes around the macros
-# are known; there each round is routed incrementally.
+# are known; there each round is routed globally again (an incremental
+# route left the estimate of the changed nets stale), and the check also
+# covers the inputs of the tree's own buffers, at twice the limit, since a
+# delay cell's own output edge is slow by design. A wire of a few hundred um
+# around a macro is slow at its far end whatever drives it, so there a
+# group whose centre lies more than long_clock_wire from the driver gets its
+# buffer halfway along, out of the macros, and the next round splits what
+# is still too long.
+set long_clock_wire 250.0
 proc repair_clock_slew {estimate} {
-  global slow_clock_slew clock_slew_cells
+  global slow_clock_slew clock_slew_cells long_clock_wire
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-  for {set round 0} {$round < 3} {incr round} {
-    set drivers {}
+  set rounds [expr {$estimate eq "-global_routing" ? 5 : 3}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set limits {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
-      if {[get_property $pin slew_max_rise] <= $slow_clock_slew} {
+      dict set limits $pin $slow_clock_slew
+    }
+    if {$estimate eq "-global_routing"} {
+      foreach pin [clock_tree_pins] {
+        if {![dict exists $limits [sta_pin $pin]]} {
+          dict set limits [sta_pin $pin] [expr {2.0 * $slow_clock_slew}]
+        }
+      }
+    }
+    set drivers {}
+    dict for {pin limit} $limits {
+      if {[get_property $pin slew_max_rise] <= $limit} {
         continue
       }
       set net [[sta::sta_to_db_pin $pin] getNet]
@@ -91,31 +173,36 @@ proc repair_clock_slew {estimate} {
     if {[dict size $drivers] == 0} {
       break
     }
-    if {$estimate eq "-global_routing"} {
-      global_route -start_incremental
-    }
     # Held buffers that grow are released first, and the estimate is renewed,
     # because a status change leaves the parasitics stale for the resizer.
     # These inner estimates are from placement in both stages: they only
     # keep the resizer's view current, and each round ends with the real one.
-    set released {}
+    set long_nets {}
+    set grow {}
+    set split_nets {}
     dict for {inst net} $drivers {
-      if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size < 16 &&
-          [$inst getPlacementStatus] eq "FIRM"} {
+      lassign [$inst getLocation] driver_x driver_y
+      set far [tcl::mathfunc::max {*}[lmap pin [loads_of $net] {distance_um $pin $driver_x $driver_y}]]
+      set master [[$inst getMaster] getName]
+      if {$estimate eq "-global_routing" && $far > $long_clock_wire} {
+        dict set long_nets $net $inst
+      } elseif {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+        dict set grow $inst $size
+      } else {
+        lappend split_nets $net
+      }
+    }
+    set released {}
+    dict for {inst size} $grow {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
         lappend released $inst
       }
     }
     estimate_parasitics -placement
-    set split_nets {}
-    dict for {inst net} $drivers {
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
-        replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
-        incr clock_slew_cells
-      } else {
-        lappend split_nets $net
-      }
+    dict for {inst size} $grow {
+      replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]
+      incr clock_slew_cells
     }
 
     # A resized cell leaves the estimate stale for insert_buffer.
@@ -132,12 +219,27 @@ proc repair_clock_slew {estimate} {
           -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_clk
       }
     }
+    dict for {net inst} $long_nets {
+      lassign [$inst getLocation] driver_x driver_y
+      set loads [loads_of $net]
+      set groups [expr {[llength $loads] > 1 ? [split_loads $loads] : [list $loads]}]
+      foreach group $groups {
+        lassign [centre_of $group] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $long_clock_wire} {
+          continue
+        }
+        lassign [outside_macros [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] x y
+        set name slew_buffer_[incr clock_slew_cells]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap pin $group {sta_pin $pin}] \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_clk
+      }
+    }
     detailed_placement
     foreach inst $released {
       $inst setPlacementStatus FIRM
     }
     if {$estimate eq "-global_routing"} {
-      global_route -end_incremental
+      global_route
     }
     estimate_parasitics $estimate
   }
