@@ -244,36 +244,6 @@ proc find_port_registers {} {
   return $port_registers
 }
 
-# Branches outside the gates that may stay early
-# Delay ahead of a branch outside the clock gates toggles in every idle
-# cycle, and most of these registers are control flops whose inputs have
-# several ns to spare. Such a branch is left at its own arrival when none of
-# its registers is at a port (the port budgets count from the registers'
-# mean arrival), none starts a path to an SRAM input (hold there is already
-# repaired against an SRAM clock taken early), and each register's data
-# input has at least early_setup_slack of setup slack now. That bound is
-# the largest deficit of any branch (the launching branch may still be
-# delayed by as much), 0.6 ns that setup reads worse at global route, and
-# 0.4 ns of margin. Hold from these registers into later branches is
-# repaired with the rest.
-proc may_stay_early {registers} {
-  global port_registers macro_inputs early_setup_slack
-  foreach pin $registers {
-    if {[dict exists $port_registers [sta_pin $pin]]} {
-      return 0
-    }
-    set name [[$pin getInst] getName]
-    set slack [get_property [sta::find_pin $name/D] slack_max]
-    if {[string is double -strict $slack] && $slack < $early_setup_slack} {
-      return 0
-    }
-    if {[llength [find_timing_paths -from [sta_pin $pin] -to $macro_inputs -path_delay min]] > 0} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Gated branches come out of the tree up to 0.8 ns apart, because the builder
 # balances the gates only roughly. Every branch that is early is delayed by
 # one buffer a round until it is within 60 ps of the target, the mean arrival
@@ -291,19 +261,6 @@ set target [mean [lrange $all [expr {int(0.9 * [llength $all])}] end]]
 set balance_buffers 0
 
 set port_registers [find_port_registers]
-set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"]
-set largest_deficit [expr {$target - [lindex $all 0]}]
-set early_setup_slack [expr {$largest_deficit + 1.0}]
-set early_branches [dict create]
-set early_registers 0
-dict for {entry registers} $branches {
-  if {![is_clock_gate [[lindex $entry 0] getInst]] && [may_stay_early $registers]} {
-    dict set early_branches $entry 1
-    incr early_registers [llength $registers]
-  }
-}
-utl::info FLW 56 [format "%d branches outside the gates (%d registers) stay early, setup slack %.2f ns or more" \
-  [dict size $early_branches] $early_registers $early_setup_slack]
 
 # A delay cell costs less power than the chain of buffers it replaces. The
 # delays are those of the slow corner into a single buffer input.
@@ -321,7 +278,7 @@ proc delay_cell {deficit} {
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
   dict for {entry registers} [clk_branches] {
-    if {$target - [branch_arrival $registers] < 0.06 || [dict exists $early_branches $entry]} {
+    if {$target - [branch_arrival $registers] < 0.06} {
       continue
     }
     set deficit [expr {$target - [branch_arrival $registers]}]
@@ -593,8 +550,6 @@ if {[dict size $port_registers] > 0} {
   puts $summary [format "%-34s %10.3f %10.3f" "port registers, latest - mean ns" [dict get $port_high slow] [dict get $port_high fast]]
 }
 puts $summary [format "%-34s %10d" "balance buffers" $balance_buffers]
-puts $summary [format "%-34s %10d" "branches left early" [dict size $early_branches]]
-puts $summary [format "%-34s %10d" "registers left early" $early_registers]
 
 puts $summary ""
 puts $summary "SRAM clock, ahead of the registers' mean arrival"
