@@ -481,14 +481,13 @@ register, the synchronizers and a few control flops are clocked, so idle power
 is the clock trunk up to the gates plus leakage. We expect about 97% of flops
 behind gates, against the target of 92%.
 
-The clock tree keeps the part that toggles in idle small. The delay that
+The clock tree keeps the part that toggles in idle small: the delay that
 balances a gated branch sits behind its gate, so it stops with the branch.
-A branch of registers outside the gates is balanced only where timing needs
-it: one that is at no port, starts no path to an SRAM input and has setup
-slack to spare at every register's data input (the largest balancing delay
-of any branch plus 1 ns) keeps its own, earlier, arrival instead of taking a
-delay cell that would toggle in every cycle. Hold from such registers into
-later branches is repaired like any other.
+The control flops outside the gates are balanced by a delay cell ahead of
+their leaf buffer. They cannot be left early: in ``shift`` the reset
+bypass puts every one of them on a path from a port, and the port-skew limit
+holds such registers within 1.2 ns of the mean arrival (run r11 left them up
+to 1.5 ns early).
 
 The operands of every multiplier come straight from registers that load only
 on a valid operation, so a multiplier's inputs do not toggle in cycles
