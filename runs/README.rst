@@ -120,3 +120,24 @@ uncertainty unless a record says otherwise.
      - 0 (DRC deck), antenna clean
      - 0.759 cells, 56.1% utilization
      - 48,228 placed
+   * - ``r11`` registers outside the gates left early; clock-pin slew and
+       capacitance repaired on the global routes
+     - eafebee
+     - GDS, ECO; sign-off slack, clocks and electrical; power ratio
+     - +0.387 (sign-off, max RC)
+     - 0
+     - met; +0.040 fast (sign-off)
+     - 0
+     - 0 router markers, antenna clean; deck not run
+     - 0.764 cells, 56.2% utilization
+     - 48,518 placed; port skew failed (idle 13.8%)
+   * - ``r12`` as r11 with the slew repair routing globally each round
+     - 8a148d0
+     - stopped in detailed routing
+     - +0.156 (global route, after repair)
+     - not recorded
+     - +0.146 (global route, after repair)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
