@@ -112,6 +112,12 @@ check_placement -verbose
 # Detailed routing takes most of the stage, so it starts only from a global
 # route that is close to closing. Setup reads a few hundred ps worse here
 # than once routed and extracted, and the bounds below allow for that.
+# The nets are routed globally once more from scratch first: after the
+# incremental routes above, the estimate of some changed nets was stale (run
+# r13 stopped here at hold -0.243 ns, where a fresh global route of the same
+# database reads +0.036 ns), and detailed routing then follows guides that
+# agree with the estimate.
+global_route -congestion_report_file $report_dir/5_route_congestion_final.rpt
 estimate_parasitics -global_routing
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
