@@ -141,3 +141,13 @@ uncertainty unless a record says otherwise.
      - not run
      - not recorded
      - not recorded
+   * - ``r13`` r10's balanced tree with the slew repair on global routes
+     - d583384
+     - stopped before detailed routing (stale global-route estimate)
+     - +0.052 (fresh global route of its database)
+     - not recorded
+     - +0.036 fast (fresh global route of its database)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
