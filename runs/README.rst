@@ -151,3 +151,13 @@ uncertainty unless a record says otherwise.
      - not run
      - not recorded
      - not recorded
+   * - ``r14`` the r13 tree routed with the fresh global route at the gate
+     - 10e6752
+     - GDS, ECO; sign-off slack, clocks and electrical
+     - −0.205 (sign-off, max RC), +0.275 before the ECO reroute
+     - −0.660, 9 endpoints
+     - met; +0.020 (sign-off)
+     - 0
+     - 0 router markers; deck not run
+     - 0.765 cells, 56.3% utilization
+     - 48,663 placed; clocks and electrical pass

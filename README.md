@@ -104,8 +104,13 @@ release figures above stand, and the figures here come from the runs named.
   the mean. The tree balances them in full again.
 
 Run r14 (commit 10e6752, the r13 clock tree routed on by `make layout`
-in the r13 checkout) is the current flow's layout; its record in `runs/`
-gives what it reached.
+in the r13 checkout) is the current flow's layout. The timing part of
+sign-off on it (`signoff run --only slack,clocks,electrical`) passes
+clocks (clock-pin slew at typical and port skew, both modes) and
+electrical (capacitance, slew, fanout at every corner), the two rows that
+r10 left open. Setup fails at the slow corner (−0.205 ns on 9 endpoints):
+it was +0.275 ns after detailed routing, and the ECO stage's reroute of
+every net lost it. The other sign-off checks were not run on r14.
 
 ## Using the repository
 
@@ -159,9 +164,9 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 At the release tag, each open miss of the sign-off command stands in
 `signoff/pending` with its figure, cause and the three attempts made on it.
-At the current commit the list is empty: the two rows of r10 pass on the
-current flow's layouts (see Since release 1.0), and the next full sign-off
-run judges that.
+At the current commit the list holds the one item that fails on the
+current flow's layout r14, setup at the slow corner after the ECO stage;
+the clock-pin slew and capacitance rows of r10 pass there and are out.
 
 - Idle power is 15.4% of full load on the routed netlist of r10 (target
   15%; quarter load 37.3% meets its 40%). In the idle window the always-on
@@ -174,15 +179,19 @@ run judges that.
   unit's busy state, so that in idle the always-on tree reaches only those
   gates and the registers that must run. That is an RTL change after
   freeze, with its own review, and it is not made.
-- The current flow has no full sign-off run: run r14 stands in for it with
-  the layout to GDS and the timing part of sign-off (see its record).
+- Setup at the slow corner on r14: −0.205 ns after the ECO stage, +0.275
+  ns before it. The ECO stage routes every signal net again, because a
+  detailed route of only the changed nets fails in a new session (DRT-1010
+  at SRAM pins and ports, run r09), and it starts on electrical pins that
+  sign-off does not count (antenna diodes as fanout). It took 27 minutes in
+  r10, 32 in r11 and 40 in r14.
+- The current flow has no full sign-off run: r14 stands in for it with the
+  layout to GDS and the timing part of sign-off only (no DRC, LVS, IR,
+  gate-level simulation or power checks on it).
 - Two clock drivers stay above the slow-corner limit of the slew repair on
-  the global routes (0.157 and 0.160 ns against 0.15 ns, r13), below the
-  sign-off limit at typical; the repair does not split a wire whose far
-  load lies beyond its reach while the load groups' centres do not.
-- The ECO stage routes every signal net again, because a detailed route of
-  only the changed nets fails in a new session (DRT-1010 at SRAM pins and
-  ports, run r09). It took 27 minutes in r10 and 32 in r11.
+  the global routes (0.157 and 0.160 ns against 0.15 ns, r13); sign-off at
+  typical passes on r14. The repair does not split a wire whose far load
+  lies beyond its reach while the load groups' centres do not.
 - The power ratios of the own check and of the views' power reports are
   read on the flow's own typical extraction, so that they run beside the
   sign-off run.
