@@ -59,25 +59,76 @@ proc hold_scan {} {
 # extraction
 # The repair reads the routed wires at the corner scales that sign-off uses.
 # Nothing here may call estimate_parasitics: once the SPEF is read over
-# estimates, the resizer stops with EST-0104.
-define_process_corner -ext_model_index 0 nominal
-proc extract {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+# estimates, the resizer stops with EST-0104. The routed database is
+# extracted in a run of its own (flow/scripts/extract.tcl), because the
+# extractor rewrites the wires of the database that it reads, and the router
+# then stops on them (DRT-1010, 59 nets in a trial on run r14).
+proc extract_apart {db name} {
+  global build_dir
+  set log $build_dir/logs/5_2_eco_extract_$name.log
+  if {[catch {exec env EXTRACT_DB=$db EXTRACT_SPEF=$build_dir/$name.spef QT_QPA_PLATFORM=offscreen \
+                openroad -no_init -exit flow/scripts/extract.tcl > $log 2>@1} message]} {
+    utl::error FLW 91 "extraction of $db failed, see $log: $message"
+  }
   read_corner_spef $build_dir/$name.spef
 }
-extract 5_2_eco_input
+extract_apart $build_dir/5_route.odb 5_2_eco_input
 set_max_fanout 8 [current_design]
 set before [timing_figures before]
+# Liberty's fanout limit counts the antenna diodes that the routing stage
+# hangs on long nets, and sign-off does not count them. The trigger counts
+# the loads without the diodes, and the repair gets the fanout limit only
+# when a net breaks it so counted.
+proc fanout_violations {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" &&
+          [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    # a port that the net drives counts as a load, its own driver does not
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      incr loads -1
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+dict set before electrical [lreplace [dict get $before electrical] 2 2 [fanout_violations 8]]
 release_scan
 set before_scan [dict create min [dict create slow [slack_figures min slow] fast [slack_figures min fast]]]
 hold_scan
 utl::info FLW 81 "extracted after [elapsed]: $before"
 
+# What each cell is and where it stands, and which pins each routed net
+# joins, before the repair: the nets whose pins change or move are the ones
+# routed again.
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
 }
 
 # A routed database that already meets every check is kept as it is,
@@ -95,6 +146,7 @@ set added 0
 set resized 0
 set delay_cells 0
 set rerouted 0
+set diodes_removed 0
 if {$violations == 0} {
   utl::info FLW 88 "nothing to repair, the routed database is kept"
   file copy -force $report_dir/5_route_drc.rpt $report_dir/5_2_eco_drc.rpt
@@ -108,6 +160,22 @@ if {$violations == 0} {
 
   # The hold buffers must not take the setup margin that the slow corner has.
   release_scan
+  # The antenna diodes come off their nets for the repair, which would
+  # otherwise buffer the nets that they push over the fanout limit (in run
+  # r14, a chain of three buffers on the slowest path, 0.96 ns). Each goes
+  # back on its net afterwards; a diode whose net the repair removed is
+  # removed too, and the antenna rounds below add what is then missing.
+  set diode_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set iterm [$inst findITerm A]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend diode_pins $iterm [$net getName]
+        $iterm disconnect
+      }
+    }
+  }
   # Capacitance keeps 30% margin: the resizer buffers along straight-line
   # trees, and the new routes of the nets it splits are not known here.
   repair_design -slew_margin 10 -cap_margin 30
@@ -144,7 +212,17 @@ if {$violations == 0} {
     }
   }
   hold_scan
-  utl::info FLW 83 "repair done after [elapsed], $delay_cells delay cells"
+  set diodes_removed 0
+  foreach {iterm name} $diode_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr diodes_removed
+    } else {
+      $iterm connect $net
+    }
+  }
+  utl::info FLW 83 "repair done after [elapsed], $delay_cells delay cells, [expr {[llength $diode_pins] / 2}] diodes off their nets during the repair, $diodes_removed removed with their nets"
 
   # legalize
   # Cells the repair left alone are locked, so that only new and resized ones
@@ -170,20 +248,42 @@ if {$violations == 0} {
   check_placement -verbose
 
   # route again
-  # The router misreads routed wires that it reads back from a database in a
-  # new session. Wires ending in an extension, at every SRAM pin and port, stop
-  # it with DRT-1010 (non-orthogonal wire). With those nets cleared as well it
-  # had 288,186 markers at 80% of its first pass, against 10,262 for the whole
-  # first pass of the routing stage. Every signal wire is therefore removed
-  # and routed again along the guides, which keep the first route's topology
-  # for every net the repair left alone.
+  # Only the nets whose pins changed or moved lose their wires and are
+  # routed again; every other net keeps the wires that it was closed with.
+  # (Runs up to r14 routed every signal net again along its guides, which
+  # in r14 took setup at the slow corner from +0.275 to -0.205 ns.)
   set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] &&
+        [dict get $locations $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $inst
     }
   }
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  utl::info FLW 89 "[llength $moved] cells moved in legalization"
   utl::info FLW 84 "$added cells added, $resized resized, $rerouted nets to route again after [elapsed]"
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
@@ -253,8 +353,9 @@ write_stage 5_2_eco
 set after {}
 set after_scan {}
 if {$unrouted == 0} {
-  extract 5_2_eco
+  extract_apart $build_dir/5_2_eco.odb 5_2_eco
   set after [timing_figures after]
+  dict set after electrical [lreplace [dict get $after electrical] 2 2 [fanout_violations 8]]
   release_scan
   set after_scan [dict create min [dict create slow [slack_figures min slow] fast [slack_figures min fast]]]
   hold_scan
@@ -299,8 +400,8 @@ if {$after eq ""} {
 }
 puts $summary [format "%-24s %-6s %22s %22s" "slew, cap, fanout pins" slow {*}$cells]
 puts $summary ""
-puts $summary "cells added $added by the repair ($delay_cells delay cells) and $diodes antenna diodes, resized $resized"
-puts $summary "nets routed again $rerouted (all signal nets, along their guides)"
+puts $summary "cells added $added by the repair ($delay_cells delay cells) and $diodes antenna diodes, resized $resized, $diodes_removed diodes removed with their nets"
+puts $summary "nets routed again $rerouted (those whose pins changed or moved)"
 puts $summary "router DRC markers $drc_markers"
 puts $summary "antenna nets $antenna_nets"
 puts $summary "run time [elapsed]"
