@@ -161,3 +161,13 @@ uncertainty unless a record says otherwise.
      - 0 router markers; deck not run
      - 0.765 cells, 56.3% utilization
      - 48,663 placed; clocks and electrical pass
+   * - ``r15`` ECO stage routing only changed nets, on r14's routed database
+     - 427f9d5
+     - ECO stage only
+     - +0.337 (flow extraction, max RC), +0.275 before
+     - 0
+     - met; +0.017 fast (flow extraction)
+     - 0
+     - 0 router markers, antenna clean; deck not run
+     - not recorded
+     - 4 cells added, 4 nets routed again
