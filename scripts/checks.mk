@@ -49,3 +49,15 @@ ir-maps:
 	mkdir -p build/ir
 	$(PYTHON) scripts/plot_ir_map.py --voltages $(SIGNOFF_OUT)/ir/VDD.voltage.csv --net VDD --bin 5 --out build/ir/VDD.png
 	$(PYTHON) scripts/plot_ir_map.py --voltages $(SIGNOFF_OUT)/ir/VSS.voltage.csv --net VSS --bin 5 --out build/ir/VSS.png
+
+# Clock arrival at the SRAM clock pins on the clock stage's estimate, on a
+# fresh global route and on the routed extraction, for the run records
+SRAM_ARRIVAL = mkdir -p build/sram_clocks && BUILD_DIR=$(FLOW_BUILD) SRAM_DB=$(1) SRAM_PARASITICS=$(2) \
+  SRAM_OUT=build/sram_clocks/$(3).txt QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit \
+  scripts/sram_clock_arrival.tcl > build/sram_clocks/$(3).log 2>&1 || { tail -20 build/sram_clocks/$(3).log; exit 1; }
+.PHONY: sram-clocks
+sram-clocks: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_BUILD)/6_final.odb
+	$(call SRAM_ARRIVAL,$(FLOW_BUILD)/4_cts.odb,placement,clock_stage)
+	$(call SRAM_ARRIVAL,$(FLOW_BUILD)/5_1_global_route.odb,global_routing,global_route)
+	$(call SRAM_ARRIVAL,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.spef,routed)
+	paste build/sram_clocks/clock_stage.txt build/sram_clocks/global_route.txt build/sram_clocks/routed.txt
