@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record here. ``signoff.csv`` holds
-the main figures of r10 as the sign-off command wrote them with
+the main figures of r16 as the sign-off command wrote them with
 ``--record``; later runs must stay within 2% of it. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
@@ -171,3 +171,13 @@ uncertainty unless a record says otherwise.
      - 0 router markers, antenna clean; deck not run
      - not recorded
      - 4 cells added, 4 nets routed again
+   * - ``r16`` run of record, ``make signoff`` from a clean checkout
+     - 427f9d5
+     - sign-off, SIGNOFF PASS; own power ratio missed (idle 15.4%)
+     - +0.337 (sign-off, max RC)
+     - 0
+     - met; +0.017 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, LVS, antenna)
+     - 0.765 cells, 56.2% utilization
+     - 48,627 placed
