@@ -90,7 +90,10 @@ First round
        run r10: 0.91 to 1.01 ns early at slow, taps that cross no macro and
        0.15 ns more hold margin at routing, every pin holding after the tree
        with at least 0.141 ns at slow and 0.050 ns at fast, and hold met on
-       every endpoint in the sign-off run).
+       every endpoint in the sign-off run; run r16: 0.90 to 1.05 ns early at
+       slow, at least 0.142 and 0.051 ns of hold after the tree, every routed
+       SRAM clock 0.1 to 0.4 ns earlier than its global-route estimate, and
+       hold met on every endpoint in the sign-off run).
 
 Second round
 ------------
