@@ -9,12 +9,13 @@ registers are in the interface description.
 
 Figures come from layout runs and change with every new layout. Each table
 therefore has a Run column, and the figures of one run are replaced together.
-Run r10 is the layout of the frozen RTL (commit 0fbb48b) by the flow of
-commit 3386b3e, on the outline fixed at RTL freeze, made by one
-``make signoff`` from a clean checkout with the full sign-off run. The
-hand-off views described here were built from it. A few figures that r10
-did not measure are still those of r05 or r06, and each names its run.
-Where a figure can be read from a view, the view is named.
+Run r16 is the run of record. It is the layout of the frozen RTL (commit
+0fbb48b) by the flow of commit 427f9d5, on the outline fixed at RTL freeze,
+made by one ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from a clean
+checkout with the full sign-off run. The hand-off views described here were
+built from it. A few figures that r16 did not measure are still those of
+r05 or r06, and each names its run. Where a figure can be read from a view,
+the view is named.
 
 Views
 -----
@@ -68,9 +69,9 @@ its registers, which needs the sign-off installation. The chip has none, so
 resolved on this layout at each corner, and the first line of every such
 file names its generator. The figure is the budget plus the clock arrival at
 the reference register for an input, and the budget minus that arrival for
-an output. For example, at the slow corner of r10 the ``clk`` reference pin
-is reached 2.7230 ns early and 3.0096 ns late, so the beam input's 5.53 ns
-becomes ``-max 8.5396`` and its 0 ns becomes ``-min 2.7230``. The figures
+an output. For example, at the slow corner of r16 the ``clk`` reference pin
+is reached 2.7298 ns early and 3.0172 ns late, so the beam input's 5.53 ns
+becomes ``-max 8.5472`` and its 0 ns becomes ``-min 2.7298``. The figures
 differ by corner, so each corner has its own SDC.
 
 ``make views`` checks the views it writes:
@@ -89,7 +90,8 @@ differ by corner, so each corner has its own SDC.
   database.
 
 ``make views-selftest`` runs each of these checks once on a bad input and
-expects each to fail with its own message.
+expects each to fail with its own message. It is not part of
+``make signoff`` and was not run on the r16 views.
 
 Outline and placement
 ---------------------
@@ -108,22 +110,26 @@ angles.
      - Run
    * - Die (LEF ``SIZE``), the outline fixed at RTL freeze
      - 2,186.40 × 1,459.08 µm
-     - r10
+     - r16
    * - Core (rows of the final DEF)
      - 2,166.24 × 1,436.40 µm
-     - r10
+     - r16
    * - Core margins
      - 10.08 µm west and east, 11.34 µm south and north
-     - r10
+     - r16
 
 The block uses Metal1 to TopMetal1 over its whole outline, and the chip
 routes over it only on TopMetal2. The LEF view's obstructions stop at
 y = 1,448.37 µm, where the block's highest shape ends, which leaves a strip
-of 10.71 µm along the north edge unobstructed (r10). The chip must still
+of 10.71 µm along the north edge unobstructed (r16). The chip must still
 keep its routing on Metal1 to TopMetal1 out of that strip. The block asks
 for no placement halo of its own, because its rows stop at the core
 margins. The chip keeps room in front of the west, east and south pin
 ranges to reach the pins on their layers.
+
+The project's floorplan checks pass on r16, placed and routed, with 52.9%
+and 56.2% utilization. They hold the outline, pin sides and layers, macro
+placement and keep-outs given here.
 
 Pins
 ----
@@ -144,38 +150,38 @@ position is the pin's centre, measured along its edge from the die origin.
      - west, beside the loader strip
      - Metal3
      - y = 908.46 to 939.54
-     - r10
+     - r16
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``
      - east, beside the output register slice
      - Metal3
      - y = 701.82 to 757.26
-     - r10
+     - r16
    * - ``reg_*``, ``scan_in``, ``scan_out``
      - south, east of the macros
      - Metal2
      - x = 1,739.04 to 1,831.20
-     - r10
+     - r16
    * - ``clk``
      - south
      - Metal2
      - x = 1,823.52
-     - r10
+     - r16
    * - ``cpu_clk``
      - south
      - Metal2
      - x = 1,781.28
-     - r10
+     - r16
    * - ``rst_n``, ``cpu_rst_n``
      - south
      - Metal2
      - x = 1,758.24 and 1,740.00
-     - r10
+     - r16
    * - ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - x = 1,804.32 and 1,820.64
-     - r10
+     - r16
 
 The north edge has no pins. Every signal port has a buffer inside the block,
 and the SDC times it with an sg13g2_buf_4 driver outside and a load of
@@ -197,20 +203,20 @@ TopMetal2 is not used in the block and belongs to the chip.
      - Run
    * - TopMetal1 straps
      - 29 VDD and 28 VSS, 2.2 µm wide
-     - r10
+     - r16
    * - Pitch of each net
      - 75.6 µm
-     - r10
+     - r16
    * - First strap centres
      - VDD at x = 23.68 µm, VSS at x = 61.48 µm
-     - r10
+     - r16
    * - Last strap centres
      - VDD at x = 2,140.48 µm, VSS at x = 2,102.68 µm
-     - r10
+     - r16
    * - Strap length
      - y = 11.12 to 1,447.96 µm (seven VSS straps reach down to 10.71 µm,
        five of them up to 1,448.37 µm)
-     - r10
+     - r16
 
 The chip feeds the block where its TopMetal2 straps cross these. For the
 block's IR drop analysis we assume horizontal TopMetal2 straps every 100 µm,
@@ -218,13 +224,14 @@ alternating VDD and VSS, with the first VDD strap 50 µm above the block's
 lower die edge. Each net then has a strap every 200 µm, seven of them over
 the block (VDD at y = 50 to 1,250 µm, VSS at y = 150 to 1,350 µm). A feed
 point at every crossing gives 203 points for VDD over its 29 straps and 196
-for VSS over its 28. The chip may shift this pattern. A coarser TopMetal2
-pitch must be checked again with the block's grid.
+for VSS over its 28, and the r16 sign-off run fed the grid at exactly these
+points. The chip may shift this pattern. A coarser TopMetal2 pitch must be
+checked again with the block's grid.
 
-The block's share of the static drop is 3% of the supply on each rail, from
-the feed points to the cells. The drops of the levels add, so the chip
-budgets its own grid, from the pads to its TopMetal2 straps, to the
-remainder of its total.
+The block's share of the static drop is the specification's 3% of the supply
+on each rail (section Floorplan), from the feed points to the cells. The
+drops of the levels add, so the chip budgets its own grid, from the pads to
+its TopMetal2 straps, to the remainder of its total.
 
 .. list-table::
    :header-rows: 1
@@ -235,17 +242,18 @@ remainder of its total.
      - Run
    * - VDD
      - 3% (36 mV)
-     - 0.13% (1.58 mV)
-     - r10 sign-off, block power 28.9 mW
+     - 0.11% (1.33 mV)
+     - r16 sign-off, block power 28.9 mW
    * - VSS
      - 3% (36 mV)
-     - 0.10% (1.22 mV)
-     - r10 sign-off, block power 28.9 mW
+     - 0.09% (1.10 mV)
+     - r16 sign-off, block power 28.9 mW
 
-Both rails are well within the block's share. The r05 layout, on the smaller
-outline of that time, had given 3.34% on VSS, because the Metal1 rails under
-the Metal5 straps reached TopMetal1 through a single 4-cut stack each. The
-grid now ties them every 37.8 µm with split cuts (run r10).
+Both rails are well within the block's share. The analysis is static, with
+ideal supplies at the feed points. The r05 layout, on the smaller outline of
+that time, had given 3.34% on VSS, because the Metal1 rails under the Metal5
+straps reached TopMetal1 through a single 4-cut stack each. The grid now ties
+them every 37.8 µm with split cuts (run r10).
 
 Clocks
 ------
@@ -274,7 +282,7 @@ registers on purpose and are listed apart. These figures are in
 ``reports/clocks_CORNER.rpt`` of the views. The Liberty views give the
 shortest and longest path over all sinks, SRAM pins included, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin (rise
-shown).
+shown, to the five decimals that the view writes).
 
 .. list-table::
    :header-rows: 1
@@ -290,66 +298,69 @@ shown).
      - Run
    * - ``clk``
      - slow
-     - 2.8664
-     - 2.6189
-     - 3.7067
-     - 1.0877
-     - 1.8393
-     - 1.6520, 3.5193
-     - r10
+     - 2.8735
+     - 2.5842
+     - 3.7489
+     - 1.1647
+     - 1.7986
+     - 1.60578, 3.55603
+     - r16
    * - ``clk``
      - typical
-     - 1.8036
-     - 1.6421
-     - 2.3323
-     - 0.6902
-     - 1.1413
-     - 1.0417, 2.2326
-     - r10
+     - 1.8084
+     - 1.6229
+     - 2.3563
+     - 0.7334
+     - 1.1258
+     - 1.02345, 2.25388
+     - r16
    * - ``clk``
      - fast
-     - 1.2125
-     - 1.0977
-     - 1.5657
-     - 0.4680
-     - 0.7563
-     - 0.7025, 1.5119
-     - r10
+     - 1.2160
+     - 1.0860
+     - 1.5827
+     - 0.4967
+     - 0.7566
+     - 0.70103, 1.52715
+     - r16
    * - ``cpu_clk``
      - slow
-     - 0.7138
-     - 0.2643
-     - 0.7929
-     - 0.5285
+     - 0.7148
+     - 0.2637
+     - 0.7934
+     - 0.5297
      - none
-     - 0.1914, 0.7199
-     - r10
+     - 0.19413, 0.72378
+     - r16
    * - ``cpu_clk``
      - typical
-     - 0.4568
-     - 0.1666
-     - 0.5103
-     - 0.3437
+     - 0.4580
+     - 0.1662
+     - 0.5106
+     - 0.3445
      - none
-     - 0.1240, 0.4677
-     - r10
+     - 0.12573, 0.47016
+     - r16
    * - ``cpu_clk``
      - fast
-     - 0.3086
-     - 0.1132
-     - 0.3468
-     - 0.2335
+     - 0.3098
+     - 0.1130
+     - 0.3469
+     - 0.2339
      - none
-     - 0.0886, 0.3221
-     - r10
+     - 0.08965, 0.32355
+     - r16
 
-``clk`` reaches 4,916 registers and 12 SRAM clock pins, ``cpu_clk`` 84
-registers. The Liberty views carry this latency in their arcs, so the chip
-times the block's ports from the ``clk`` and ``cpu_clk`` pins.
+In r16 ``clk`` reaches 4,916 registers and 12 SRAM clock pins, and
+``cpu_clk`` 84 registers. The Liberty views carry this latency in their arcs,
+so the chip times the block's ports from the ``clk`` and ``cpu_clk`` pins.
 
-The ``cpu_clk`` spread is much wider than in r06 (0.529 against 0.067 ns at
-the slow corner), because its earliest register is reached 0.45 ns ahead of
-the mean. That register has not been looked up.
+The ``cpu_clk`` spread is much wider than in r06 (0.530 ns in r16 against
+0.067 ns at the slow corner), because its earliest register is reached
+0.45 ns ahead of the mean. The port-skew items of the r16 sign-off run name
+that register as ``u_reg_cpu/u_busy_sync.sync_out`` at the slow corner and
+``u_reg_cpu/released`` at the typical and fast ones, and hold both within
+the limit. Why the tree reaches them early has not been looked into.
 
 Resets
 ------
@@ -420,8 +431,8 @@ period in ``func``, and every data port gets 20 ns in ``shift``.
 The table gives the worst slack of each port group as the Liberty views
 give it, read back with the corner's standalone SDC
 (``reports/ports_func_CORNER_liberty.rpt``). Every group meets its budget at
-every corner. The standalone SDC of each mode and corner gave the same slack
-as the block's own SDC at all 200 data ports (r10).
+every corner. In r16 the standalone SDC of each mode and corner gave the
+same slack as the block's own SDC at all 200 data ports, to within 0.05 ps.
 
 .. list-table:: Port slack from the Liberty views, setup / hold (ns)
    :header-rows: 1
@@ -432,59 +443,61 @@ as the block's own SDC at all 200 data ports (r10).
      - Fast
      - Run
    * - ``s_axis`` data, TUSER, TLAST, TVALID
-     - 1.174 / 0.554
-     - 1.836 / 0.304
-     - 2.182 / 0.167
-     - r10
+     - 1.062 / 0.692
+     - 1.748 / 0.383
+     - 2.118 / 0.212
+     - r16
    * - ``s_axis_tready``
-     - 1.557 / 0.951
-     - 2.021 / 0.547
-     - 2.275 / 0.337
-     - r10
+     - 1.431 / 1.039
+     - 1.954 / 0.592
+     - 2.242 / 0.360
+     - r16
    * - ``m_axis`` data, TLAST, TVALID
-     - 3.828 / 0.212
-     - 4.212 / 0.124
-     - 4.425 / 0.072
-     - r10
+     - 4.349 / 0.240
+     - 4.540 / 0.141
+     - 4.652 / 0.082
+     - r16
    * - ``m_axis_tready``
-     - 1.708 / 1.179
-     - 2.936 / 0.709
-     - 3.601 / 0.435
-     - r10
+     - 1.724 / 1.191
+     - 2.947 / 0.715
+     - 3.609 / 0.437
+     - r16
    * - ``reg_*`` inputs
-     - 11.562 / 0.872
-     - 12.114 / 0.516
-     - 12.419 / 0.324
-     - r10
+     - 11.549 / 0.862
+     - 12.105 / 0.511
+     - 12.412 / 0.323
+     - r16
    * - ``reg_ack``, ``reg_rdata``
-     - 12.189 / 0.424
-     - 12.517 / 0.249
-     - 12.687 / 0.150
-     - r10
+     - 12.170 / 0.430
+     - 12.498 / 0.248
+     - 12.682 / 0.148
+     - r16
    * - ``scan_in[0:6]``
-     - 2.337 / 0.859
-     - 3.021 / 0.442
-     - 3.372 / 0.228
-     - r10
+     - 2.374 / 0.653
+     - 3.020 / 0.335
+     - 3.364 / 0.175
+     - r16
    * - ``scan_out[0:6]``
-     - 2.394 / 0.385
-     - 3.022 / 0.213
-     - 3.378 / 0.116
-     - r10
+     - 2.723 / 0.318
+     - 3.195 / 0.179
+     - 3.468 / 0.099
+     - r16
    * - ``scan_in[7]``
-     - 10.511 / 0.996
-     - 10.998 / 0.584
-     - 11.269 / 0.357
-     - r10
+     - 10.520 / 0.987
+     - 11.003 / 0.580
+     - 11.271 / 0.355
+     - r16
    * - ``scan_out[7]``
-     - 10.860 / 0.752
-     - 11.216 / 0.430
-     - 11.408 / 0.259
-     - r10
+     - 10.894 / 0.720
+     - 11.239 / 0.410
+     - 11.421 / 0.247
+     - r16
 
 The same check times the netlist with the block's own SDC and the views'
 SPEF, as sign-off does, and compares. The Liberty views are more optimistic
-than the netlist at the inputs, and within 0.07 ns of it at the outputs:
+than the netlist at the inputs, and within 0.07 ns of it at the outputs. The
+resets are left out here, because the views time them by their setup arcs
+(see Resets):
 
 .. list-table:: Largest optimism of the Liberty views against the netlist (ns)
    :header-rows: 1
@@ -495,24 +508,26 @@ than the netlist at the inputs, and within 0.07 ns of it at the outputs:
      - Worst group
      - Run
    * - slow
-     - 0.156
-     - 0.220
-     - ``s_axis`` inputs (setup), ``s_axis`` inputs and ``m_axis_tready``
-       alike (hold)
-     - r10
+     - 0.158
+     - 0.223
+     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold, with the
+       ``s_axis`` inputs at 0.219)
+     - r16
    * - typical
-     - 0.110
+     - 0.111
      - 0.127
-     - ``s_axis`` inputs (setup and hold)
-     - r10
+     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold, with the
+       ``s_axis`` inputs at 0.126)
+     - r16
    * - fast
      - 0.081
      - 0.080
      - ``s_axis`` inputs (setup and hold)
-     - r10
+     - r16
 
 The optimism grows with the clock latency inside the block and is largest
-at the slow corner. The cause was traced on r06 and not again on r10. On
+at the slow corner. The cause was traced on r06 and not again on r10 or
+r16. On
 ``s_axis_tvalid`` at the slow corner of r06, the view's setup arc for a
 rising input (−0.782 ns) came within 0.02 ns of the netlist's path with the
 capture clock taken midway between early and late, and its hold arc for a
@@ -520,8 +535,8 @@ falling input (0.920 ns) within 0.01 ns of the netlist's path with the early
 clock. The view thus appears to lose the 5% derate split on the block's own
 clock path, which the netlist timing keeps.
 
-So a top level timed with the Liberty views of r10 must keep 0.16 ns of
-setup and 0.22 ns of hold margin at the block's inputs, or time the block
+So a top level timed with the Liberty views of r16 must keep 0.16 ns of
+setup and 0.23 ns of hold margin at the block's inputs, or time the block
 flat with the Verilog view, the SPEF and the standalone SDC. The netlist's
 own slack at the ports is in ``reports/ports_func_CORNER_netlist.rpt``.
 
@@ -552,19 +567,22 @@ crosses domains and no lockup latch is needed.
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 702 each
-     - r10 placement
+     - r16 placement
    * - 3, 6
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 703 each
-     - r10 placement
+     - r16 placement
    * - 7
      - ``cpu_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 84
-     - r10 placement
+     - r16 placement
+
+The project's ``scan-shift`` check shifted a pattern through every chain of
+the r16 netlist, and every bit came out after exactly its chain's length.
 
 In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
 ``scan_mode`` high. A full load then takes 703 cycles, 28.1 µs. Every clock
@@ -593,23 +611,23 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - Parasitics
      - Run
    * - idle
-     - 4.721
+     - 4.681
      - 0.002
-     - 15.5% (target 15%)
+     - 15.4% (target 15%)
      - flow's extraction
-     - r10, ``power/summary.txt``
+     - r16, ``power/summary.txt``
    * - quarter load
-     - 11.374
+     - 11.310
      - 0.767
      - 37.3% (target 40%)
      - flow's extraction
-     - r10, ``power/summary.txt``
+     - r16, ``power/summary.txt``
    * - full load
-     - 30.467
+     - 30.341
      - 10.402
      - 100%
      - flow's extraction
-     - r10, ``power/summary.txt``
+     - r16, ``power/summary.txt``
    * - idle, quarter, full load
      - 8.11, 15.06, 35.05
      - not recorded
@@ -617,19 +635,19 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - sign-off's typical extraction
      - r05
 
-The quarter-load ratio meets its target and the idle ratio misses it by half
-a point. In the idle run 75% of the standard-cell power (3.54 of 4.72 mW) is
-in the clock network, and 3.28 mW of that is in the 351 cells of the trunk
-above the clock gates, which keeps toggling while the engines are idle. The
-replayed netlist matched the RTL's outputs in every compared cycle of all
-three runs (2,000 idle, 24,000 each at quarter and full load, r10). r10 was
-not measured with sign-off's extraction, so the last row is still that of
-r05, on the older clock tree.
+The quarter-load ratio meets its target and the idle ratio misses it by
+0.4 points. In the idle run of r16, 75% of the standard-cell power (3.51 of
+4.68 mW) is in the clock network, and 3.26 mW of that is in the 349 cells of
+the trunk above the clock gates, which keeps toggling while the engines are
+idle (``power/idle.rpt``). The replayed netlist matched the RTL's outputs in
+every compared cycle of all three runs (2,000 idle, 24,000 each at quarter
+and full load, r16). r16 has no figure with sign-off's extraction, so the
+last row is still that of r05, on the older clock tree.
 
 4,764 of 5,000 flops (95.3%) are behind clock gates, against the target of
-92% (r10, ``power/summary.txt``). The sign-off command's workload run
-gives 28.87 mW for the whole block at the typical corner (r10, against
-33.08 mW in r05).
+92% (r16, ``power/summary.txt``). The sign-off command's workload run
+gives 28.91 mW for the whole block at the typical corner, on its own
+extraction (r16, against 28.87 mW in r10 and 33.08 mW in r05).
 
 Models and estimates
 --------------------
@@ -643,10 +661,11 @@ These figures rest on estimates:
 - The views' SPEF is the flow's nominal extraction, with wire capacitance
   scaled by 1.12 at the slow corner and 0.88 at the fast one, as the flow
   times them. Resistance is not scaled. The sign-off command extracts on its
-  own, and the r10 port slacks have not been compared with its run.
-- The r10 power figures use the flow's extraction (``6_final.spef``), because
-  no sign-off extraction of r10 was read for them. They have not been
-  compared with a run on sign-off's extraction.
+  own, and the r16 port slacks have not been compared with its run.
+- The r16 power figures use the flow's extraction (``6_final.spef``), because
+  the own power checks run beside the sign-off run and do not read its
+  extraction. They have not been compared with a run on sign-off's
+  extraction.
 - The IR drop assumes the chip's TopMetal2 pattern given under Supply.
 - The Liberty views are optimistic at the inputs by the amounts in the table
   under Port timing.
@@ -654,27 +673,33 @@ These figures rest on estimates:
 Open items
 ----------
 
-- The block is not signed off. The r10 sign-off run misses clock-pin slew at
-  the typical corner on 1 of 5,000 pins (186.4 ps against 150 ps,
-  ``u_loader/load_old[19]``) and the capacitance limit at the slow corner on
-  5 pins, all loader register outputs (worst ``u_loader/load_new[29]`` Q,
-  332.8 fF against 300 fF). Setup and hold are met at every corner in both
-  modes, and LVS passes. The flow's own extraction of r10 leaves +0.002 ns
-  of setup slack and +0.183 ns of hold slack at the slow corner, and
-  +0.027 ns of hold slack at the fast one.
-- The r10 sign-off run also marks its slack and IR steps as failed. Nothing
-  fails under them, but the pending list of commit 3386b3e still held the
-  r05 hold and VSS rows, and the sign-off command fails a pending row under
-  which nothing fails. Those rows have been taken off the list since.
-- The kit's DRC deck passes the r10 layout (sign-off release run, 2,039 s),
-  and the router reported 0 markers.
-- The floorplan check failed in r10, placed and routed, on one item, supply
-  wires on Metal1 to TopMetal1. The only supply shapes of the r10 DEF on
-  Metal2 to Metal4 are the grid's minimum-area patches (``DRCFILL``) at via
-  stacks, which the check of commit 3386b3e counted as wires. The check now
-  leaves them out, and run again on the r10 DEFs it passes (52.9% placed,
-  56.1% routed).
-- The idle power ratio misses its target (15.5% against 15%, r10).
+The sign-off command passes r16. Its log reads::
+
+    PASS  drc          3 of 3 items passed, 3226 s
+    ...
+    SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup and hold are met at every corner in both modes, with +0.337 ns of
+setup slack at the slow corner and +0.017 ns of hold slack at the fast one
+(the figures line of the same log).
+The static IR drop, clock-pin slew, port skew, electrical limits, LVS and
+DRC pass with them. Of the project's own checks, the floorplan checks
+(placed and routed), ``four-state``, ``scan-shift``, ``gds-layers``,
+``gated-flops``, ``multiplier-toggles``, ``grid-current`` (worst 15.9% of
+its limit) and the view checks pass on r16, and ``power-ratio`` fails. The
+r16 ``make signoff`` therefore ends with an error.
+
+- The idle power ratio misses its target (15.4% against 15%, r16), and
+  ``power-ratio`` fails on it.
+- The release check of the sign-off command (``signoff run --release``) has
+  not been run on r16.
+- The sign-off DRC and LVS treat the two SRAM macros of the kit as black
+  boxes, and the DRC did not check density. Density and the insides of the
+  macros are left to the chip's own checks.
+- The flow's final report of r16 lists 9 pins over Liberty's fanout limit of
+  8 (``6_final_summary.rpt``). Each of those nets carries 4 to 10 antenna
+  diodes from the routing stage, and without them every pin is within 8. The
+  sign-off electrical check does not count diodes as fanout and passes.
 - The Liberty views are optimistic at the inputs, as given under Port timing.
 - The Liberty views list VDD and VSS as plain input pins with no capacitance,
   not as supply pins, as the timing model writes them.
@@ -682,8 +707,9 @@ Open items
   obstructions.
 - The power reports do not record which parasitics they were measured with.
   The power summary names them only when ``FINAL_SPEF`` is given to
-  ``make views``. ``make signoff`` gives it, and r10 was measured with
+  ``make views``. ``make signoff`` gives it, and r16 was measured with
   ``build/candytuft_mf/6_final.spef``.
 - ``make views`` collects the results of ``make power-ratio`` and
   ``make gated-flops`` and fails without them, so those checks must run on
-  the final database first.
+  the final database first. A failing ratio does not stop the views, as in
+  r16.
