@@ -56,6 +56,25 @@ Stages
        as loads
      - 1.3 min
 
+The clock tree of ``clk`` at the clock stage (``4_cts_summary.rpt``,
+placement parasitics)::
+
+                                             slow       fast
+    registers                                4916
+    mean insertion delay ns                 3.216      1.322
+    earliest register ns                    2.986      1.221
+    latest register ns                      3.580      1.519
+    skew ns                                 0.593      0.298
+    largest register clock slew ns          0.118
+    port registers                             47
+    port registers, earliest - mean ns     -0.073     -0.024
+    port registers, latest - mean ns        0.040      0.034
+    balance buffers                           371
+
+The SRAM clocks run 0.90 to 1.05 ns ahead of the registers' mean at slow
+(0.33 to 0.41 ns at fast), and every SRAM input holds after the tree with
+at least 0.142 ns at slow and 0.051 ns at fast.
+
 The ECO stage on the routed extraction::
 
     check                    corner                 before                  after
