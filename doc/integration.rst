@@ -681,7 +681,9 @@ The sign-off command passes r16. Its log reads::
 
 Setup and hold are met at every corner in both modes, with +0.337 ns of
 setup slack at the slow corner and +0.017 ns of hold slack at the fast one
-(the figures line of the same log).
+(the figures line of the same log). The release check
+(``signoff run --release``) on the same database also gives SIGNOFF PASS,
+with every recorded figure matched.
 The static IR drop, clock-pin slew, port skew, electrical limits, LVS and
 DRC pass with them. Of the project's own checks, the floorplan checks
 (placed and routed), ``four-state``, ``scan-shift``, ``gds-layers``,
@@ -691,8 +693,6 @@ r16 ``make signoff`` therefore ends with an error.
 
 - The idle power ratio misses its target (15.4% against 15%, r16), and
   ``power-ratio`` fails on it.
-- The release check of the sign-off command (``signoff run --release``) has
-  not been run on r16.
 - The sign-off DRC and LVS treat the two SRAM macros of the kit as black
   boxes, and the DRC did not check density. Density and the insides of the
   macros are left to the chip's own checks.

@@ -208,6 +208,14 @@ lines and the notes on what a check left out::
     figures: ... cell_area_um2=7.6466e+05 wire_length_um=2.3719e+06 power_mw=28.908 period_ns=8.51 setup_slack_ns=0.33662 hold_slack_ns=0.017275 ...
     SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The release check on the same database, from a clean checkout of commit
+5ef7995 (``signoff run --release -j 6``), whose ``runs/signoff.csv`` holds
+the figures recorded above::
+
+    PASS  drc          3 of 3 items passed, 1073 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS candytuft_mf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The sign-off slack equals the flow's extraction to the picosecond (setup
 +0.337 ns slow, hold +0.017 ns fast). The SRAMs are black boxes for LVS and
 DRC, and density is left to the chip's fill.

@@ -19,7 +19,9 @@ the commits after 427f9d5 add run records, documents and a report target.
 The figures below come from run r16.
 
 The block is **signed off**: the sign-off command gave SIGNOFF PASS, with
-all 29 applicable checks passing and nothing in `signoff/pending`. One of
+all 29 applicable checks passing and nothing in `signoff/pending`, and its
+release check (`signoff run --release`) on the same database gave SIGNOFF
+PASS with the recorded figures. One of
 the project's own checks misses its target. The idle power ratio is 15.4%
 of full load against at most 15%, so `make signoff` still ends with an
 error. That miss and its four attempts are listed under Open items.
