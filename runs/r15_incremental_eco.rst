@@ -57,7 +57,7 @@ hold endpoints, and added one buffer and three hold buffers; 190 diodes were
 off their nets meanwhile. The stage took 11 minutes, against 40 for the
 full reroute.
 
-Weakness: the router, reading the routed database in a new session, starts
+Weakness: the router, reading the routed database in a new OpenROAD run, starts
 from markers in wires that it was not asked to touch (first pass 2,189: 689
 Metal1 and about 330 Metal2 spacing, shorts on Metal2 to Metal4), and its
 later passes route neighbours again to clear them (1,019, 1,006, 7, then 0

@@ -159,7 +159,7 @@ passes on r16.
   That is an RTL change after freeze, with its own review, and it is not
   made.
 - In the ECO stage the router, reading the routed database in a new
-  session, starts from about 2,000 markers in wires it was not asked to
+  OpenROAD run, starts from about 2,000 markers in wires it was not asked to
   touch and clears them by routing neighbours again (five passes in r15
   and r16). How many nets it moved was not measured.
 - The flow's final report counts 9 fanout pins over 8 on r16, because it
