@@ -181,3 +181,13 @@ uncertainty unless a record says otherwise.
      - 0 (sign-off DRC, LVS, antenna)
      - 0.765 cells, 56.2% utilization
      - 48,627 placed
+   * - ``r17`` always-on clock buffers downsized, on the r16 placement
+     - this record's commit
+     - clock stage; power ratio 13.4% idle
+     - +0.148 (clock stage, after repair)
+     - 0
+     - +0.040 fast (clock stage)
+     - not run
+     - not run
+     - not recorded
+     - 114 buffers downsized

@@ -149,6 +149,67 @@ set slow_clock_slew 0.12
 set clock_slew_cells 0
 repair_clock_slew -placement
 
+# always-on buffers downsized
+# The builder uses its largest buffers at every level above the gates, and
+# most of them drive a few short wires. Those buffers toggle in every idle
+# cycle, so each one, from the leaves up, takes the smallest size that keeps
+# the clock slew at its loads within slow_clock_slew (run r17: idle from
+# 15.4% to 13.4% of full load at this stage, on the r16 placement).
+proc always_on_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set seen [dict create]
+  set queue [lmap port {clk cpu_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach pin [loads_of $net] {
+      set inst [$pin getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL"} {
+        lappend buffers $inst
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [loads_of $net] {
+    set worst [expr {max($worst, [get_property [sta_pin $pin] slew_max_rise])}]
+  }
+  return $worst
+}
+
+set smaller_sizes {
+  sg13g2_buf_16 {sg13g2_buf_4 sg13g2_buf_8}
+  sg13g2_buf_8 {sg13g2_buf_2 sg13g2_buf_4}
+  sg13g2_buf_4 {sg13g2_buf_2}
+}
+set downsized 0
+foreach inst [lreverse [always_on_buffers]] {
+  set master [[$inst getMaster] getName]
+  set net [[$inst getFirstOutput] getNet]
+  if {![dict exists $smaller_sizes $master] || $net eq "NULL"} {
+    continue
+  }
+  foreach size [dict get $smaller_sizes $master] {
+    replace_cell [$inst getName] $size
+    if {[load_slew $net] <= $slow_clock_slew} {
+      incr downsized
+      break
+    }
+    replace_cell [$inst getName] $master
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 56 "$downsized always-on clock buffers downsized"
+
 # Clock arrival at the slow corner, on the late path
 proc arrival {pin} {
   return [get_property [sta_pin $pin] arrival_max_rise]

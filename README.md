@@ -91,6 +91,17 @@ against which the table above compares the count.
   comparison, crossings, the bench's mutants and coverage, and every own
   check but the idle power ratio.
 
+## Since release 1.1
+
+The clock stage now downsizes the always-on clock buffers, from the leaves
+up, to the smallest size that keeps the clock slew at their loads within
+0.12 ns at the slow corner, before the branches are balanced. The tree
+builder had used its largest buffers at every level above the gates. Run
+r17, the clock stage alone on the r16 placement, gives 13.4% idle and
+35.8% quarter load there (r16: 15.4% and 37.3%), with setup +0.148 ns and
+hold +0.040 ns after repair. No routed layout or sign-off run has been made
+of this flow yet, so the release figures above stand.
+
 ## Using the repository
 
 | Command | What it does |
@@ -149,15 +160,14 @@ passes on r16.
 - Idle power is 15.4% of full load on the routed netlist of r16 (target
   15%; quarter load 37.3% meets its 40%). In the idle window the always-on
   clock trunk takes 3.26 mW of 4.68 mW (r16), and the clock pins of the 236
-  registers outside the gates 1.17 mW (r10). Four attempts: the r05 tree
-  (23.1%), the r08 tree of r10 (15.4%), registers outside the gates left
-  early (r11, 13.8% but port skew fails), and a partial balance within the
-  shift-mode limit (r13, 0.11 mW at the clock stage of the 0.16 mW
-  needed). The remaining step is a coarse clock gate at the head of each
-  large unit, enabled from the unit's busy state, so that in idle the
-  always-on tree reaches only those gates and the registers that must run.
-  That is an RTL change after freeze, with its own review, and it is not
-  made.
+  registers outside the gates 1.17 mW (r10). Four attempts missed: the r05
+  tree (23.1%), the r08 tree of r10 (15.4%), registers outside the gates
+  left early (r11, 13.8% but port skew fails), and a partial balance within
+  the shift-mode limit (r13, 0.11 mW at the clock stage of the 0.16 mW
+  needed). The fifth, downsized always-on buffers at the current commit,
+  gives 13.4% at the clock stage (r17) and has not been routed or signed
+  off. A coarse clock gate at the head of each large unit, an RTL change
+  after freeze, stays the step after that.
 - In the ECO stage the router, reading the routed database in a new
   OpenROAD run, starts from about 2,000 markers in wires it was not asked to
   touch and clears them by routing neighbours again (five passes in r15
