@@ -182,7 +182,7 @@ uncertainty unless a record says otherwise.
      - 0.765 cells, 56.2% utilization
      - 48,627 placed
    * - ``r17`` always-on clock buffers downsized, on the r16 placement
-     - this record's commit
+     - f194951
      - clock stage; power ratio 13.4% idle
      - +0.148 (clock stage, after repair)
      - 0
