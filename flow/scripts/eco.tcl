@@ -65,6 +65,7 @@ proc hold_scan {} {
 # then stops on them (DRT-1010, 59 nets in a trial on run r14).
 proc extract_apart {db name} {
   global build_dir
+  file mkdir $build_dir/logs
   set log $build_dir/logs/5_2_eco_extract_$name.log
   if {[catch {exec env EXTRACT_DB=$db EXTRACT_SPEF=$build_dir/$name.spef QT_QPA_PLATFORM=offscreen \
                 openroad -no_init -exit flow/scripts/extract.tcl > $log 2>@1} message]} {
