@@ -74,14 +74,51 @@ the saving at this stage is 0.65 mW of trunk where the trial without
 rebalancing had 0.97 mW. A downsizing that also bounds each buffer's delay
 would keep more of it.
 
+Routing
+-------
+
+The routing stage then ran on the r17 tree (commit ab07563, 14 threads,
+48 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16
+     - r17
+   * - Global route before repair, setup / hold
+     - −0.947 / −0.058 ns
+     - −0.692 / −0.244 ns
+   * - Clock slew repair on the global routes
+     - 23 cells, 2 drivers left above 0.15 ns
+     - 31 cells, 4 drivers left above 0.15 ns
+   * - Fresh global route after repair, setup / hold
+     - +0.052 / +0.036 ns
+     - +0.068 / −0.052 ns
+   * - Detailed route, antenna rounds
+     - 0 markers; 76, 1, 0 nets
+     - 0 markers; 66, 2, 0 nets
+   * - Routed extraction, setup slow / hold slow / hold fast
+     - +0.275 / +0.111 / +0.008 ns
+     - +0.601 / −0.107 (16) / −0.123 (45) ns
+
+The smaller trunk gives setup margin and takes hold margin. Hold after
+detailed routing misses on 16 endpoints at slow and 45 at fast, against
+none in r16, and the ECO stage must repair them. The ECO stage found 73 hold endpoints,
+inserted 2 hold buffers, and then stopped in its fallback for the endpoints
+that hold repair leaves short: it asked a timing path for its endpoint with
+a method that this OpenROAD version does not have (``endpoint``; the method
+is ``pin``). No earlier run had reached that fallback. The method is fixed
+at the next commit and was checked on the r17 clock-stage database, but the
+ECO stage has not been run again.
+
 Not done
 --------
 
-The routed stages, the ECO stage and sign-off have not been run on this
-tree. Routing did not grow the trunk in r10 and r16 (15.4% at the clock
-stage and routed), but the smaller buffers drive the routed clock wires,
-which have come out slower than their estimate, and the slew repair on the
-global routes then upsizes some of them again. The port registers spread
-further from the mean (+0.216 ns at slow, against the sign-off limits of
-0.5 ns in ``func`` and 1.2 ns in ``shift``). The next run of record
-decides all of this.
+The ECO stage's result, the routed power ratio and sign-off are not
+recorded for this tree, since the ECO stage stopped as described above. Routing did not grow the trunk in r10 and r16
+(15.4% at the clock stage and routed), but the slew repair on the global
+routes upsized some of the smaller buffers again. The port registers spread
+further from the mean (+0.216 ns at slow at the clock stage, against the
+sign-off limits of 0.5 ns in ``func`` and 1.2 ns in ``shift``). The next
+run of record decides all of this.

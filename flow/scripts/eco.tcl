@@ -194,7 +194,7 @@ if {$violations == 0} {
       break
     }
     foreach path $short {
-      set pin [$path endpoint]
+      set pin [$path pin]
       set setup_paths [find_timing_paths -path_delay max -to $pin]
       set hold_slack [format %.3f [expr {[$path slack] * 1e9}]]
       if {[llength $setup_paths] > 0 && [[lindex $setup_paths 0] slack] < 1.5e-9} {
