@@ -100,7 +100,7 @@ builder had used its largest buffers at every level above the gates. Run
 r17, the clock stage alone on the r16 placement, gives 13.4% idle and
 35.8% quarter load there (r16: 15.4% and 37.3%), with setup +0.148 ns and
 hold +0.040 ns after repair. Routed, it reads setup +0.601 ns and hold
-−0.107 ns at slow and −0.123 ns at fast (61 endpoints) before the ECO
+−0.107 ns at slow and −0.123 ns at fast (16 and 45 endpoints) before the ECO
 stage, which then stopped on a method name in its delay-cell fallback,
 fixed since but not run again. No sign-off run has been made of this flow,
 so the release figures above stand.
