@@ -193,23 +193,37 @@ if {$violations == 0} {
     if {[llength $short] == 0} {
       break
     }
+    # A search frees the paths of the one before it (a crash in r17's ECO),
+    # so pins and slacks are read out before the setup searches below, and
+    # a pin that is short at both corners gets one delay cell.
+    set endpoints [dict create]
     foreach path $short {
       set pin [$path pin]
+      set slack [$path slack]
+      set name [get_full_name $pin]
+      if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
+        dict set endpoints $name [list $pin $slack]
+      }
+    }
+    dict for {name endpoint} $endpoints {
+      lassign $endpoint pin slack
+      set hold_slack [format %.3f [expr {$slack * 1e9}]]
       set setup_paths [find_timing_paths -path_delay max -to $pin]
-      set hold_slack [format %.3f [expr {[$path slack] * 1e9}]]
-      if {[llength $setup_paths] > 0 && [[lindex $setup_paths 0] slack] < 1.5e-9} {
-        utl::warn FLW 82 "hold at [get_full_name $pin] $hold_slack ns, too little setup slack for a delay cell"
+      set setup_slack [expr {[llength $setup_paths] > 0 ? [[lindex $setup_paths 0] slack] : 1.0}]
+      if {$setup_slack < 1.5e-9} {
+        utl::warn FLW 82 "hold at $name $hold_slack ns, too little setup slack for a delay cell"
         continue
       }
       set terminal [sta::sta_to_db_pin $pin]
       if {$terminal eq "NULL"} {
-        utl::warn FLW 87 "hold at port [get_full_name $pin] $hold_slack ns, left to the chip"
+        utl::warn FLW 87 "hold at port $name $hold_slack ns, left to the chip"
         continue
       }
       lassign [[$terminal getInst] getLocation] x y
-      set name eco_hold_[incr delay_cells]
+      set cell eco_hold_[incr delay_cells]
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell -net_name ${cell}_net
+      utl::info FLW 92 "hold at $name $hold_slack ns: delay cell $cell"
     }
   }
   hold_scan
