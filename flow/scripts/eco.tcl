@@ -127,7 +127,7 @@ proc net_pins {net} {
 }
 set routed_pins [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND}} {
     dict set routed_pins [$net getName] [net_pins $net]
   }
 }
@@ -276,9 +276,11 @@ if {$violations == 0} {
       lappend moved $inst
     }
   }
+  # New nets and nets that the resizer edited may have no wires by now; they
+  # are counted with the rest.
   set changed [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set name [$net getName]
@@ -289,17 +291,21 @@ if {$violations == 0} {
   foreach inst $moved {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set changed [$net getName] $net
       }
     }
   }
+  set wires_destroyed 0
   dict for {name net} $changed {
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires_destroyed
+    }
     incr rerouted
   }
   utl::info FLW 89 "[llength $moved] cells moved in legalization"
-  utl::info FLW 84 "$added cells added, $resized resized, $rerouted nets to route again after [elapsed]"
+  utl::info FLW 84 "$added cells added, $resized resized, $rerouted nets to route again ($wires_destroyed with wires left to remove) after [elapsed]"
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
   filler_placement $fill_cells
