@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--net", choices=("VDD", "VSS"), required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--bin", type=float, default=10.0, help="map pixel in um")
-    parser.add_argument("--scale-mv", type=float, default=36.0, help="drop shown in red (3% of 1.2 V by default)")
+    parser.add_argument("--scale-mv", type=float, default=36.0, help="drop shown in red (3%% of 1.2 V by default)")
     args = parser.parse_args()
 
     try:
