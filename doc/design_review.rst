@@ -93,7 +93,11 @@ First round
        every endpoint in the sign-off run; run r16: 0.90 to 1.05 ns early at
        slow, at least 0.142 and 0.051 ns of hold after the tree, every routed
        SRAM clock 0.1 to 0.4 ns earlier than its global-route estimate, and
-       hold met on every endpoint in the sign-off run).
+       hold met on every endpoint in the sign-off run; run r18, with the
+       downsized trunk: 0.65 to 1.09 ns early at slow, at least 0.063 and
+       0.051 ns of hold after the tree, every routed SRAM clock 0.2 to 0.7
+       ns earlier than its global-route estimate, and hold met on every
+       endpoint in the sign-off run).
 
 Second round
 ------------

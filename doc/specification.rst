@@ -483,6 +483,12 @@ behind gates, against the target of 92%.
 
 The clock tree keeps the part that toggles in idle small: the delay that
 balances a gated branch sits behind its gate, so it stops with the branch.
+The always-on buffers above the gates are downsized, from the leaves up,
+to the smallest size that keeps the clock slew at their loads within
+0.12 ns at the slow corner, before the branches are balanced. The tree
+builder's own choice of 8x and 16x buffers at every level kept idle power
+at 15.4% of full load (run r16), and the downsized trunk gives 13.6%
+(run r18) at about 1.1 ns more insertion delay.
 The control flops outside the gates are balanced by a delay cell ahead of
 their leaf buffer. They cannot be left early: in ``shift`` the reset
 bypass puts every one of them on a path from a port, and the port-skew limit

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record here. ``signoff.csv`` holds
-the main figures of r16 as the sign-off command wrote them with
+the main figures of r18 as the sign-off command wrote them with
 ``--record``; later runs must stay within 2% of it. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
@@ -191,3 +191,13 @@ uncertainty unless a record says otherwise.
      - not run
      - not recorded
      - 114 buffers downsized
+   * - ``r18`` run of record, ``make signoff`` from a clean checkout
+     - 7e45818
+     - sign-off, SIGNOFF PASS; every own check passes (idle 13.6%)
+     - +0.609 (sign-off, max RC)
+     - 0
+     - met; +0.038 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, LVS, antenna)
+     - 0.773 cells, 56.5% utilization
+     - 49,192 placed

@@ -105,18 +105,21 @@ The routing stage then ran on the r17 tree (commit ab07563, 14 threads,
 The smaller trunk gives setup margin and takes hold margin. Hold after
 detailed routing misses on 16 endpoints at slow and 45 at fast, against
 none in r16, and the ECO stage must repair them. The ECO stage found 73 hold endpoints,
-inserted 2 hold buffers, and then stopped in its fallback for the endpoints
-that hold repair leaves short: it asked a timing path for its endpoint with
-a method that this OpenROAD version does not have (``endpoint``; the method
-is ``pin``). No earlier run had reached that fallback. The method is fixed
-at the next commit and was checked on the r17 clock-stage database, but the
-ECO stage has not been run again.
+added 80 hold delay cells (OpenROAD's message counts 2 hold buffers), and
+then stopped in its fallback for the endpoints that hold repair leaves
+short: it asked a timing path for its endpoint with a method that this
+OpenROAD version does not have (``endpoint``; the method is ``pin``). No
+earlier run had reached that fallback. With the method fixed, the fallback
+then stopped with a segmentation fault on this database, since each path
+search frees the paths of the one before. Both are fixed, and the ECO stage
+on this routed database is recorded in r18.
 
 Not done
 --------
 
 The ECO stage's result, the routed power ratio and sign-off are not
-recorded for this tree, since the ECO stage stopped as described above. Routing did not grow the trunk in r10 and r16
+recorded in this run, since the ECO stage stopped as described above. Run
+r18 gives them. Routing did not grow the trunk in r10 and r16
 (15.4% at the clock stage and routed), but the slew repair on the global
 routes upsized some of the smaller buffers again. The port registers spread
 further from the mean (+0.216 ns at slow at the clock stage, against the
