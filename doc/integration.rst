@@ -9,13 +9,22 @@ registers are in the interface description.
 
 Figures come from layout runs and change with every new layout. Each table
 therefore has a Run column, and the figures of one run are replaced together.
-Run r16 is the run of record. It is the layout of the frozen RTL (commit
-0fbb48b) by the flow of commit 427f9d5, on the outline fixed at RTL freeze,
-made by one ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from a clean
-checkout with the full sign-off run. The hand-off views described here were
-built from it. A few figures that r16 did not measure are still those of
-r05 or r06, and each names its run. Where a figure can be read from a view,
-the view is named.
+Run r18 is the run of record. It is the layout of the frozen RTL (commit
+0fbb48b) by the flow of commit 7e45818, on the outline fixed at RTL freeze,
+made by one ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` from a clean
+checkout with the full sign-off run. The checkout was fast-forwarded from
+5b8e08c to 7e45818 during routing, before the ECO stage began, and those
+commits change only the ECO stage. The hand-off views described here were
+built from r18. A few figures that r18 did not measure are still those of
+an earlier run, and each names its run. Where a figure can be read from a
+view, the view is named.
+
+r18 differs from r16, the layout of release 1.1, in the clock tree and in
+the ECO stage. The clock stage now downsizes the always-on clock buffers
+before it balances the branches, so the tree is about 1 ns slower at the
+slow corner (see Clocks). The ECO stage then repaired hold on the routed
+database with 81 delay cells. Every figure that a chip-level clock tree or
+hold budget uses has changed with it.
 
 Views
 -----
@@ -69,9 +78,9 @@ its registers, which needs the sign-off installation. The chip has none, so
 resolved on this layout at each corner, and the first line of every such
 file names its generator. The figure is the budget plus the clock arrival at
 the reference register for an input, and the budget minus that arrival for
-an output. For example, at the slow corner of r16 the ``clk`` reference pin
-is reached 2.7298 ns early and 3.0172 ns late, so the beam input's 5.53 ns
-becomes ``-max 8.5472`` and its 0 ns becomes ``-min 2.7298``. The figures
+an output. For example, at the slow corner of r18 the ``clk`` reference pin
+is reached 3.7018 ns early and 4.0915 ns late, so the beam input's 5.53 ns
+becomes ``-max 9.6215`` and its 0 ns becomes ``-min 3.7018``. The figures
 differ by corner, so each corner has its own SDC.
 
 ``make views`` checks the views it writes:
@@ -91,7 +100,7 @@ differ by corner, so each corner has its own SDC.
 
 ``make views-selftest`` runs each of these checks once on a bad input and
 expects each to fail with its own message. It is not part of
-``make signoff`` and was not run on the r16 views.
+``make signoff`` and was not run on the r18 views.
 
 Outline and placement
 ---------------------
@@ -110,25 +119,25 @@ angles.
      - Run
    * - Die (LEF ``SIZE``), the outline fixed at RTL freeze
      - 2,186.40 × 1,459.08 µm
-     - r16
+     - r18
    * - Core (rows of the final DEF)
      - 2,166.24 × 1,436.40 µm
-     - r16
+     - r18
    * - Core margins
      - 10.08 µm west and east, 11.34 µm south and north
-     - r16
+     - r18
 
 The block uses Metal1 to TopMetal1 over its whole outline, and the chip
 routes over it only on TopMetal2. The LEF view's obstructions stop at
 y = 1,448.37 µm, where the block's highest shape ends, which leaves a strip
-of 10.71 µm along the north edge unobstructed (r16). The chip must still
+of 10.71 µm along the north edge unobstructed (r18). The chip must still
 keep its routing on Metal1 to TopMetal1 out of that strip. The block asks
 for no placement halo of its own, because its rows stop at the core
 margins. The chip keeps room in front of the west, east and south pin
 ranges to reach the pins on their layers.
 
-The project's floorplan checks pass on r16, placed and routed, with 52.9%
-and 56.2% utilization. They hold the outline, pin sides and layers, macro
+The project's floorplan checks pass on r18, placed and routed, with 52.9%
+and 56.5% utilization. They hold the outline, pin sides and layers, macro
 placement and keep-outs given here.
 
 Pins
@@ -150,38 +159,38 @@ position is the pin's centre, measured along its edge from the die origin.
      - west, beside the loader strip
      - Metal3
      - y = 908.46 to 939.54
-     - r16
+     - r18
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``
      - east, beside the output register slice
      - Metal3
      - y = 701.82 to 757.26
-     - r16
+     - r18
    * - ``reg_*``, ``scan_in``, ``scan_out``
      - south, east of the macros
      - Metal2
      - x = 1,739.04 to 1,831.20
-     - r16
+     - r18
    * - ``clk``
      - south
      - Metal2
      - x = 1,823.52
-     - r16
+     - r18
    * - ``cpu_clk``
      - south
      - Metal2
      - x = 1,781.28
-     - r16
+     - r18
    * - ``rst_n``, ``cpu_rst_n``
      - south
      - Metal2
      - x = 1,758.24 and 1,740.00
-     - r16
+     - r18
    * - ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - x = 1,804.32 and 1,820.64
-     - r16
+     - r18
 
 The north edge has no pins. Every signal port has a buffer inside the block,
 and the SDC times it with an sg13g2_buf_4 driver outside and a load of
@@ -203,20 +212,20 @@ TopMetal2 is not used in the block and belongs to the chip.
      - Run
    * - TopMetal1 straps
      - 29 VDD and 28 VSS, 2.2 µm wide
-     - r16
+     - r18
    * - Pitch of each net
      - 75.6 µm
-     - r16
+     - r18
    * - First strap centres
      - VDD at x = 23.68 µm, VSS at x = 61.48 µm
-     - r16
+     - r18
    * - Last strap centres
      - VDD at x = 2,140.48 µm, VSS at x = 2,102.68 µm
-     - r16
+     - r18
    * - Strap length
      - y = 11.12 to 1,447.96 µm (seven VSS straps reach down to 10.71 µm,
        five of them up to 1,448.37 µm)
-     - r16
+     - r18
 
 The chip feeds the block where its TopMetal2 straps cross these. For the
 block's IR drop analysis we assume horizontal TopMetal2 straps every 100 µm,
@@ -224,7 +233,7 @@ alternating VDD and VSS, with the first VDD strap 50 µm above the block's
 lower die edge. Each net then has a strap every 200 µm, seven of them over
 the block (VDD at y = 50 to 1,250 µm, VSS at y = 150 to 1,350 µm). A feed
 point at every crossing gives 203 points for VDD over its 29 straps and 196
-for VSS over its 28, and the r16 sign-off run fed the grid at exactly these
+for VSS over its 28, and the r18 sign-off run fed the grid at exactly these
 points. The chip may shift this pattern. A coarser TopMetal2 pitch must be
 checked again with the block's grid.
 
@@ -242,12 +251,12 @@ its TopMetal2 straps, to the remainder of its total.
      - Run
    * - VDD
      - 3% (36 mV)
-     - 0.11% (1.33 mV)
-     - r16 sign-off, block power 28.9 mW
+     - 0.10% (1.22 mV)
+     - r18 sign-off, block power 28.5 mW
    * - VSS
      - 3% (36 mV)
-     - 0.09% (1.10 mV)
-     - r16 sign-off, block power 28.9 mW
+     - 0.10% (1.17 mV)
+     - r18 sign-off, block power 28.5 mW
 
 Both rails are well within the block's share. The analysis is static, with
 ideal supplies at the feed points. The r05 layout, on the smaller outline of
@@ -298,69 +307,79 @@ shown, to the five decimals that the view writes).
      - Run
    * - ``clk``
      - slow
-     - 2.8735
-     - 2.5842
-     - 3.7489
-     - 1.1647
-     - 1.7986
-     - 1.60578, 3.55603
-     - r16
+     - 3.8967
+     - 3.6186
+     - 4.6465
+     - 1.0279
+     - 2.7302
+     - 2.54327, 4.45956
+     - r18
    * - ``clk``
      - typical
-     - 1.8084
-     - 1.6229
-     - 2.3563
-     - 0.7334
-     - 1.1258
-     - 1.02345, 2.25388
-     - r16
+     - 2.3894
+     - 2.2265
+     - 2.8551
+     - 0.6287
+     - 1.6477
+     - 1.54681, 2.75424
+     - r18
    * - ``clk``
      - fast
-     - 1.2160
-     - 1.0860
-     - 1.5827
-     - 0.4967
-     - 0.7566
-     - 0.70103, 1.52715
-     - r16
+     - 1.5264
+     - 1.4244
+     - 1.8399
+     - 0.4155
+     - 1.0216
+     - 0.96945, 1.78776
+     - r18
    * - ``cpu_clk``
      - slow
-     - 0.7148
-     - 0.2637
-     - 0.7934
-     - 0.5297
+     - 0.8128
+     - 0.3390
+     - 0.8946
+     - 0.5556
      - none
-     - 0.19413, 0.72378
-     - r16
+     - 0.28828, 0.84388
+     - r18
    * - ``cpu_clk``
      - typical
-     - 0.4580
-     - 0.1662
-     - 0.5106
-     - 0.3445
+     - 0.5133
+     - 0.2093
+     - 0.5666
+     - 0.3573
      - none
-     - 0.12573, 0.47016
-     - r16
+     - 0.18061, 0.53788
+     - r18
    * - ``cpu_clk``
      - fast
-     - 0.3098
-     - 0.1130
-     - 0.3469
-     - 0.2339
+     - 0.3418
+     - 0.1393
+     - 0.3781
+     - 0.2388
      - none
-     - 0.08965, 0.32355
-     - r16
+     - 0.12332, 0.36209
+     - r18
 
-In r16 ``clk`` reaches 4,916 registers and 12 SRAM clock pins, and
+In r18 ``clk`` reaches 4,916 registers and 12 SRAM clock pins, and
 ``cpu_clk`` 84 registers. The Liberty views carry this latency in their arcs,
 so the chip times the block's ports from the ``clk`` and ``cpu_clk`` pins.
 
-The ``cpu_clk`` spread is much wider than in r06 (0.530 ns in r16 against
+The ``clk`` tree is about 1 ns slower at the slow corner than in r16,
+because its always-on buffers are now downsized. Its mean arrival grew from
+2.8735 to 3.8967 ns at slow, from 1.8084 to 2.3894 ns at typical and from
+1.2160 to 1.5264 ns at fast, and the Liberty maximum at slow from 3.55603
+to 4.45956 ns. The ``cpu_clk`` means grew by 0.03 to 0.10 ns. A chip-level
+tree or hold budget set up for the r16 figures must be set up again. The
+clock stage's own report gives a mean of 4.285 ns at slow for r18 (3.216 ns
+for r16), because it takes the late arrival on placement parasitics. For
+the chip, the figures of the views above apply.
+
+The ``cpu_clk`` spread is much wider than in r06 (0.556 ns in r18 against
 0.067 ns at the slow corner), because its earliest register is reached
-0.45 ns ahead of the mean. The port-skew items of the r16 sign-off run name
-that register as ``u_reg_cpu/u_busy_sync.sync_out`` at the slow corner and
-``u_reg_cpu/released`` at the typical and fast ones, and hold both within
-the limit. Why the tree reaches them early has not been looked into.
+0.47 ns ahead of the mean. The port-skew items of the r18 sign-off run name
+that register as ``u_reg_cpu/u_busy_sync.sync_out`` at every corner of
+``func`` and hold it within the limit (0.474 ns against 0.75 ns at slow).
+Why the tree reaches it early has not been looked into.
 
 Resets
 ------
@@ -431,7 +450,7 @@ period in ``func``, and every data port gets 20 ns in ``shift``.
 The table gives the worst slack of each port group as the Liberty views
 give it, read back with the corner's standalone SDC
 (``reports/ports_func_CORNER_liberty.rpt``). Every group meets its budget at
-every corner. In r16 the standalone SDC of each mode and corner gave the
+every corner. In r18 the standalone SDC of each mode and corner gave the
 same slack as the block's own SDC at all 200 data ports, to within 0.05 ps.
 
 .. list-table:: Port slack from the Liberty views, setup / hold (ns)
@@ -443,59 +462,59 @@ same slack as the block's own SDC at all 200 data ports, to within 0.05 ps.
      - Fast
      - Run
    * - ``s_axis`` data, TUSER, TLAST, TVALID
-     - 1.062 / 0.692
-     - 1.748 / 0.383
-     - 2.118 / 0.212
-     - r16
+     - 0.830 / 0.708
+     - 1.576 / 0.401
+     - 2.002 / 0.219
+     - r18
    * - ``s_axis_tready``
-     - 1.431 / 1.039
-     - 1.954 / 0.592
-     - 2.242 / 0.360
-     - r16
+     - 1.354 / 1.114
+     - 1.925 / 0.621
+     - 2.230 / 0.372
+     - r18
    * - ``m_axis`` data, TLAST, TVALID
-     - 4.349 / 0.240
-     - 4.540 / 0.141
-     - 4.652 / 0.082
-     - r16
+     - 4.375 / 0.195
+     - 4.562 / 0.114
+     - 4.658 / 0.065
+     - r18
    * - ``m_axis_tready``
-     - 1.724 / 1.191
-     - 2.947 / 0.715
-     - 3.609 / 0.437
-     - r16
+     - 1.525 / 1.111
+     - 2.825 / 0.679
+     - 3.532 / 0.423
+     - r18
    * - ``reg_*`` inputs
-     - 11.549 / 0.862
-     - 12.105 / 0.511
-     - 12.412 / 0.323
-     - r16
+     - 11.555 / 0.840
+     - 12.107 / 0.497
+     - 12.414 / 0.315
+     - r18
    * - ``reg_ack``, ``reg_rdata``
-     - 12.170 / 0.430
-     - 12.498 / 0.248
-     - 12.682 / 0.148
-     - r16
+     - 12.152 / 0.431
+     - 12.491 / 0.248
+     - 12.680 / 0.147
+     - r18
    * - ``scan_in[0:6]``
-     - 2.374 / 0.653
-     - 3.020 / 0.335
-     - 3.364 / 0.175
-     - r16
+     - 1.914 / 0.790
+     - 2.731 / 0.416
+     - 3.180 / 0.218
+     - r18
    * - ``scan_out[0:6]``
-     - 2.723 / 0.318
-     - 3.195 / 0.179
-     - 3.468 / 0.099
-     - r16
+     - 2.478 / 0.277
+     - 3.050 / 0.146
+     - 3.365 / 0.080
+     - r18
    * - ``scan_in[7]``
-     - 10.520 / 0.987
-     - 11.003 / 0.580
-     - 11.271 / 0.355
-     - r16
+     - 10.543 / 0.956
+     - 11.016 / 0.560
+     - 11.280 / 0.344
+     - r18
    * - ``scan_out[7]``
-     - 10.894 / 0.720
-     - 11.239 / 0.410
-     - 11.421 / 0.247
-     - r16
+     - 10.894 / 0.717
+     - 11.242 / 0.409
+     - 11.423 / 0.245
+     - r18
 
 The same check times the netlist with the block's own SDC and the views'
 SPEF, as sign-off does, and compares. The Liberty views are more optimistic
-than the netlist at the inputs, and within 0.07 ns of it at the outputs. The
+than the netlist at the inputs, and within 0.08 ns of it at the outputs. The
 resets are left out here, because the views time them by their setup arcs
 (see Resets):
 
@@ -508,26 +527,27 @@ resets are left out here, because the views time them by their setup arcs
      - Worst group
      - Run
    * - slow
-     - 0.158
-     - 0.223
-     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold, with the
-       ``s_axis`` inputs at 0.219)
-     - r16
+     - 0.222
+     - 0.289
+     - ``s_axis`` inputs (setup and hold, with ``m_axis_tready`` at
+       0.286 on hold)
+     - r18
    * - typical
-     - 0.111
-     - 0.127
-     - ``s_axis`` inputs (setup), ``m_axis_tready`` (hold, with the
-       ``s_axis`` inputs at 0.126)
-     - r16
+     - 0.146
+     - 0.169
+     - ``s_axis`` inputs (setup and hold, with ``m_axis_tready`` at
+       0.167 on hold)
+     - r18
    * - fast
-     - 0.081
-     - 0.080
+     - 0.103
+     - 0.102
      - ``s_axis`` inputs (setup and hold)
-     - r16
+     - r18
 
 The optimism grows with the clock latency inside the block and is largest
-at the slow corner. The cause was traced on r06 and not again on r10 or
-r16. On
+at the slow corner. The slower tree of r18 raised it at the slow corner from
+0.158 to 0.222 ns on setup and from 0.223 to 0.289 ns on hold (r16 to r18).
+The cause was traced on r06 and not again on r10, r16 or r18. On
 ``s_axis_tvalid`` at the slow corner of r06, the view's setup arc for a
 rising input (−0.782 ns) came within 0.02 ns of the netlist's path with the
 capture clock taken midway between early and late, and its hold arc for a
@@ -535,10 +555,51 @@ falling input (0.920 ns) within 0.01 ns of the netlist's path with the early
 clock. The view thus appears to lose the 5% derate split on the block's own
 clock path, which the netlist timing keeps.
 
-So a top level timed with the Liberty views of r16 must keep 0.16 ns of
-setup and 0.23 ns of hold margin at the block's inputs, or time the block
+So a top level timed with the Liberty views of r18 must keep 0.23 ns of
+setup and 0.29 ns of hold margin at the block's inputs, or time the block
 flat with the Verilog view, the SPEF and the standalone SDC. The netlist's
-own slack at the ports is in ``reports/ports_func_CORNER_netlist.rpt``.
+own slack at the ports is in ``reports/ports_func_CORNER_netlist.rpt``. At
+the beam inputs it is 0.609 ns of setup and 0.419 ns of hold at the slow
+corner, and 0.117 ns of hold at the fast one (r18). Note that the slow view
+shows the beam inputs' hold slack slightly up on r16 (0.708 against
+0.692 ns), while the netlist shows it down (0.419 against 0.472 ns),
+because the optimism grew with the tree.
+
+Seen from the clock pins, the arcs of the views carry the slower tree. The
+table gives them for the beam and detection ports, from the ``arc_max`` and
+``arc_min`` columns of the same reports. An input's figures are the largest
+setup and hold constraints of its group, an output's the longest and
+shortest clock to output.
+
+.. list-table:: Liberty arcs at the ``clk`` pin (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``s_axis`` inputs, setup / hold constraint
+     - −2.099 / 2.831
+     - −1.304 / 1.754
+     - −0.847 / 1.143
+     - r18
+   * - ``m_axis`` data, TLAST, TVALID, clock to output, longest / shortest
+     - 4.571 / 4.122
+     - 2.801 / 2.524
+     - 1.799 / 1.622
+     - r18
+   * - ``s_axis_tready``, clock to output, longest / shortest
+     - 5.461 / 4.865
+     - 3.308 / 2.941
+     - 2.097 / 1.873
+     - r18
+
+Against r16, the beam inputs must be held 0.97 ns longer after the ``clk``
+edge at the slow corner (2.831 against 1.858 ns) and 0.30 ns longer at the
+fast one (1.143 against 0.846 ns), and the detection outputs change up to
+1.05 ns later at slow (4.571 against 3.523 ns). A chip that budgets its own
+hold at the block's inputs from the r16 views must budget again.
 
 The Liberty views were written from the standalone SDC without
 ``set_driving_cell``, because the timing model would otherwise count the
@@ -567,22 +628,22 @@ crosses domains and no lockup latch is needed.
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 702 each
-     - r16 placement
+     - r18 placement
    * - 3, 6
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 703 each
-     - r16 placement
+     - r18 placement
    * - 7
      - ``cpu_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 84
-     - r16 placement
+     - r18 placement
 
 The project's ``scan-shift`` check shifted a pattern through every chain of
-the r16 netlist, and every bit came out after exactly its chain's length.
+the r18 netlist, and every bit came out after exactly its chain's length.
 
 In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
 ``scan_mode`` high. A full load then takes 703 cycles, 28.1 µs. Every clock
@@ -611,23 +672,23 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - Parasitics
      - Run
    * - idle
-     - 4.681
+     - 4.083
      - 0.002
-     - 15.4% (target 15%)
+     - 13.6% (target 15%)
      - flow's extraction
-     - r16, ``power/summary.txt``
+     - r18, ``power/summary.txt``
    * - quarter load
-     - 11.310
+     - 10.776
      - 0.767
-     - 37.3% (target 40%)
+     - 35.9% (target 40%)
      - flow's extraction
-     - r16, ``power/summary.txt``
+     - r18, ``power/summary.txt``
    * - full load
-     - 30.341
+     - 29.996
      - 10.402
      - 100%
      - flow's extraction
-     - r16, ``power/summary.txt``
+     - r18, ``power/summary.txt``
    * - idle, quarter, full load
      - 8.11, 15.06, 35.05
      - not recorded
@@ -635,19 +696,20 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - sign-off's typical extraction
      - r05
 
-The quarter-load ratio meets its target and the idle ratio misses it by
-0.4 points. In the idle run of r16, 75% of the standard-cell power (3.51 of
-4.68 mW) is in the clock network, and 3.26 mW of that is in the 349 cells of
-the trunk above the clock gates, which keeps toggling while the engines are
-idle (``power/idle.rpt``). The replayed netlist matched the RTL's outputs in
-every compared cycle of all three runs (2,000 idle, 24,000 each at quarter
-and full load, r16). r16 has no figure with sign-off's extraction, so the
-last row is still that of r05, on the older clock tree.
+Both ratios meet their targets. The idle ratio was 15.4% in r16, and the
+downsized always-on buffers brought it under 15%. In the idle run of r18,
+71% of the standard-cell power (2.92 of 4.08 mW) is in the clock network,
+and 2.67 mW of that is in the 382 cells of the trunk above the clock gates,
+which keeps toggling while the engines are idle (``power/idle.rpt``). The
+replayed netlist matched the RTL's outputs in every compared cycle of all
+three runs (2,000 idle, 24,000 each at quarter and full load, r18). r18 has
+no figure with sign-off's extraction, so the last row is still that of r05,
+on an older clock tree.
 
 4,764 of 5,000 flops (95.3%) are behind clock gates, against the target of
-92% (r16, ``power/summary.txt``). The sign-off command's workload run
-gives 28.91 mW for the whole block at the typical corner, on its own
-extraction (r16, against 28.87 mW in r10 and 33.08 mW in r05).
+92% (r18, ``power/summary.txt``). The sign-off command's workload run
+gives 28.53 mW for the whole block at the typical corner, on its own
+extraction (r18, against 28.91 mW in r16 and 33.08 mW in r05).
 
 Models and estimates
 --------------------
@@ -661,8 +723,8 @@ These figures rest on estimates:
 - The views' SPEF is the flow's nominal extraction, with wire capacitance
   scaled by 1.12 at the slow corner and 0.88 at the fast one, as the flow
   times them. Resistance is not scaled. The sign-off command extracts on its
-  own, and the r16 port slacks have not been compared with its run.
-- The r16 power figures use the flow's extraction (``6_final.spef``), because
+  own, and the r18 port slacks have not been compared with its run.
+- The r18 power figures use the flow's extraction (``6_final.spef``), because
   the own power checks run beside the sign-off run and do not read its
   extraction. They have not been compared with a run on sign-off's
   extraction.
@@ -673,43 +735,44 @@ These figures rest on estimates:
 Open items
 ----------
 
-The sign-off command passes r16. Its log reads::
+The sign-off command passes r18. Its log reads::
 
-    PASS  drc          3 of 3 items passed, 3226 s
+    PASS  drc          3 of 3 items passed, 2841 s
     ...
     SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup and hold are met at every corner in both modes, with +0.337 ns of
-setup slack at the slow corner and +0.017 ns of hold slack at the fast one
-(the figures line of the same log). The release check
-(``signoff run --release``) on the same database also gives SIGNOFF PASS,
-with every recorded figure matched.
-The static IR drop, clock-pin slew, port skew, electrical limits, LVS and
-DRC pass with them. Of the project's own checks, the floorplan checks
+Setup and hold are met at every corner in both modes, with +0.609 ns of
+setup slack at the slow corner and +0.038 ns of hold slack at the fast one
+(the figures line of the same log). The static IR drop, clock-pin slew,
+port skew, electrical limits, LVS and DRC pass with them. The release check
+(``signoff run --release``) on the r18 database gave SIGNOFF PASS, 30 checks
+with the recorded figures 18 of 18. Of the project's own checks, the floorplan checks
 (placed and routed), ``four-state``, ``scan-shift``, ``gds-layers``,
-``gated-flops``, ``multiplier-toggles``, ``grid-current`` (worst 15.9% of
-its limit) and the view checks pass on r16, and ``power-ratio`` fails. The
-r16 ``make signoff`` therefore ends with an error.
+``gated-flops``, ``multiplier-toggles``, ``power-ratio`` (idle 13.6%,
+quarter load 35.9%), ``grid-current`` (worst 15.83% of its limit) and the
+view checks pass on r18, and the make log of its ``make signoff`` shows no
+error. None of these checks misses on r18.
 
-- The idle power ratio misses its target (15.4% against 15%, r16), and
-  ``power-ratio`` fails on it.
 - The sign-off DRC and LVS treat the two SRAM macros of the kit as black
   boxes, and the DRC did not check density. Density and the insides of the
   macros are left to the chip's own checks.
-- The flow's final report of r16 lists 9 pins over Liberty's fanout limit of
-  8 (``6_final_summary.rpt``). Each of those nets carries 4 to 10 antenna
-  diodes from the routing stage, and without them every pin is within 8. The
-  sign-off electrical check does not count diodes as fanout and passes.
+- The flow's final report of r18 lists 4 pins over Liberty's fanout limit of
+  8 (``6_final_summary.rpt``). Each of those nets carries 4 to 8 antenna
+  diodes, and without them every pin is within 8 (counted on the final
+  DEF). The sign-off electrical check does not count diodes as fanout and
+  passes, with 8 at its worst pins.
 - The Liberty views are optimistic at the inputs, as given under Port timing.
 - The Liberty views list VDD and VSS as plain input pins with no capacitance,
   not as supply pins, as the timing model writes them.
 - The LEF view leaves a 10.71 µm strip along the north edge without
   obstructions.
+- The checks of ``make views-selftest`` were not run on the r18 views,
+  because ``make signoff`` does not include them.
 - The power reports do not record which parasitics they were measured with.
   The power summary names them only when ``FINAL_SPEF`` is given to
-  ``make views``. ``make signoff`` gives it, and r16 was measured with
+  ``make views``. ``make signoff`` gives it, and r18 was measured with
   ``build/candytuft_mf/6_final.spef``.
 - ``make views`` collects the results of ``make power-ratio`` and
   ``make gated-flops`` and fails without them, so those checks must run on
-  the final database first. A failing ratio does not stop the views, as in
-  r16.
+  the final database first. A failing ratio does not stop the views, as the
+  r16 views showed.

@@ -204,6 +204,14 @@ notes on what a check left out::
     figures: ... cell_area_um2=7.7271e+05 wire_length_um=2.3846e+06 power_mw=28.532 period_ns=8.51 setup_slack_ns=0.60856 hold_slack_ns=0.038422 ...
     SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The release check on the same database, from a clean checkout of commit
+c026e05 (``signoff run --release -j 11``), whose ``runs/signoff.csv`` holds
+the figures recorded above::
+
+    PASS  drc          3 of 3 items passed, 965 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS candytuft_mf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The sign-off slack equals the flow's extraction within 16 ps (setup +0.609
 ns slow against +0.624, hold +0.038 ns fast). Port skew is 0.308 ns of 0.5
 in ``func`` and 0.742 ns of 1.2 in ``shift`` at slow, with the worst port

@@ -7,25 +7,28 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Routed layout of run r16](runs/images/r16_final_layout.png)
+![Routed layout of run r18](runs/images/r18_final_layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `release-1.1`. Its layout is run r16,
-made by one `make signoff THREADS=14 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 427f9d5 (RTL frozen at commit 0fbb48b, on the outline
-fixed at RTL freeze). The RTL and the layout flow are the same at the tag;
-the commits after 427f9d5 add run records, documents and a report target.
-The figures below come from run r16.
+Release 1.2 is the commit tagged `release-1.2`. Its layout is run r18,
+made by one `make signoff THREADS=11 SIGNOFF_FLAGS=--record` from a clean
+checkout of the flow at commit 7e45818 (RTL frozen at commit 0fbb48b, on
+the outline fixed at RTL freeze). The checkout began at 5b8e08c and was
+fast-forwarded to 7e45818 while the routing stage ran, and only the ECO
+stage's script changed in between, as the run record explains. The commits
+after 7e45818 add run
+records, documents and a help-text fix in the drop-map script. The figures
+below come from run r18.
 
 The block is **signed off**: the sign-off command gave SIGNOFF PASS, with
-all 29 applicable checks passing and nothing in `signoff/pending`, and its
-release check (`signoff run --release`) on the same database gave SIGNOFF
-PASS with the recorded figures. One of
-the project's own checks misses its target. The idle power ratio is 15.4%
-of full load against at most 15%, so `make signoff` still ends with an
-error. That miss and its four attempts are listed under Open items.
-Release 1.0 (run r10, SIGNOFF OPEN on clock-pin slew and capacitance) is
+all 29 applicable checks passing and nothing in `signoff/pending`, and
+every one of the project's own checks passes, so `make signoff` ends
+without an error. The release check (`signoff run --release`, from a
+clean checkout of commit c026e05 whose `runs/signoff.csv` holds r18's
+recorded figures) gave SIGNOFF PASS on the same database, 30 checks with
+the record 18 of 18. Release 1.1 (run r16, idle power 15.4% of
+full load against 15%) and release 1.0 (run r10, SIGNOFF OPEN) are
 superseded. The run records are in `runs/`.
 
 Flat timing across a hierarchy does not apply, because the block is signed
@@ -33,31 +36,51 @@ off flat at one level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns at slow corner | setup and hold met at every corner in both modes; worst setup +0.337 ns slow with maximum RC, worst hold +0.017 ns fast | r16 sign-off |
-| Block interval | ≤ 6,000 cycles | 5,531 cycles | r16 sign-off, bench `throughput` |
-| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r16 sign-off, bench `workload` |
-| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4); 48,627 placed after the tree and repairs | r16 |
-| Utilization | 53% in a 1.5:1 outline | die 2,186.40 × 1,459.08 µm (1.498:1), core 2,166.24 × 1,436.40 µm; 52.9% placed, 56.2% routed | r16, `check-floorplan` |
-| Beam input, TREADY | 5.53 ns each way | met at every corner | r16 sign-off |
-| Detection output | 3.4 ns each way | met at every corner | r16 sign-off |
-| Register port | 11.25 ns each way | met at every corner | r16 sign-off |
-| Clock-pin slew | 150 ps at typical | within 150 ps on every register and gate clock pin, both modes | r16 sign-off |
-| Capacitance, slew, fanout | Liberty limits | no pin over at any corner | r16 sign-off |
-| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r16, `gated-flops` |
-| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r16, `multiplier-toggles` |
-| Idle power | ≤ 15% of full load | 15.4% on the routed netlist (4.68 of 30.34 mW), missed | r16, `power-ratio` |
-| Quarter-load power | ≤ 40% of full load | 37.3% on the routed netlist (11.31 mW) | r16, `power-ratio` |
-| Power | | 28.91 mW on the workload run, typical corner | r16 sign-off |
-| Static IR drop | 3% per rail | 0.11% VDD, 0.09% VSS | r16 sign-off |
-| Grid current density | DC limits of the technology LEF | worst 15.9% of its limit | r16, `grid-current` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r16 sign-off |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r16 sign-off |
+| Clock | 8.51 ns at slow corner | setup and hold met at every corner in both modes; worst setup +0.609 ns slow with maximum RC, worst hold +0.038 ns fast | r18 sign-off |
+| Block interval | ≤ 6,000 cycles | 5,531 cycles | r18 sign-off, bench `throughput` |
+| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r18 sign-off, bench `workload` |
+| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4); 49,192 placed after the tree and repairs | r18 |
+| Utilization | 53% in a 1.5:1 outline | die 2,186.40 × 1,459.08 µm (1.498:1), core 2,166.24 × 1,436.40 µm; 52.9% placed, 56.5% routed | r18, `check-floorplan` |
+| Beam input, TREADY | 5.53 ns each way | met at every corner | r18 sign-off |
+| Detection output | 3.4 ns each way | met at every corner | r18 sign-off |
+| Register port | 11.25 ns each way | met at every corner | r18 sign-off |
+| Port skew | 0.5 ns (`func`), 1.2 ns (`shift`) from the mean | 0.308 and 0.742 ns at slow | r18 sign-off |
+| Clock-pin slew | 150 ps at typical | 81.6 ps worst, both modes | r18 sign-off |
+| Capacitance, slew, fanout | Liberty limits | no pin over at any corner | r18 sign-off |
+| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r18, `gated-flops` |
+| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r18, `multiplier-toggles` |
+| Idle power | ≤ 15% of full load | 13.6% on the routed netlist (4.08 of 30.00 mW) | r18, `power-ratio` |
+| Quarter-load power | ≤ 40% of full load | 35.9% on the routed netlist (10.78 mW) | r18, `power-ratio` |
+| Power | | 28.53 mW on the workload run, typical corner | r18 sign-off |
+| Static IR drop | 3% per rail | 0.10% VDD, 0.10% VSS | r18 sign-off |
+| Grid current density | DC limits of the technology LEF | worst 15.8% of its limit | r18, `grid-current` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r18 sign-off |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r18 sign-off |
 
 The size check of the sign-off command holds the synthesized count to 1.5
 times its planned-size setting of 64,000 cells. That setting is set high on
 purpose, since synthesis settings alone move the count by up to half, and
 it does not restate the specification's estimate of about 32,000 cells,
 against which the table above compares the count.
+
+## Closed since release 1.1
+
+- Idle power. The tree builder had put `sg13g2_buf_8` and `sg13g2_buf_16`
+  at every always-on level above the clock gates, most of them driving a
+  few short wires, and they toggle in every cycle. The clock stage now
+  downsizes those buffers from the leaves up, to the smallest size that
+  keeps the clock slew at their loads within 0.12 ns at the slow corner,
+  before the branches are balanced. The idle trunk fell from 3.26 to 2.67
+  mW and idle power from 15.4% to 13.6% of full load (r16 against r18).
+  The tree's insertion delay grew by about 1.1 ns, which the views give to
+  the chip.
+- The smaller trunk took hold margin after routing (−0.123 ns on 45
+  endpoints at fast in r17). The ECO stage repairs it. Its fallback for
+  endpoints that hold repair leaves short had never run before and stopped
+  twice on r17's database, on a method name and then because each path
+  search frees the paths of the one before. Both are fixed, and the stage
+  now counts every net that it routes again, including those whose wires
+  the resizer had already removed (163 in r18).
 
 ## Closed since release 1.0
 
@@ -70,40 +93,22 @@ against which the table above compares the count.
   lines while loader outputs routed around a macro came out 2.5 times as
   long.
 - The ECO stage routes again only the nets whose pins changed or whose
-  cells moved (run r15: 4 nets, 11 minutes). Before, it rerouted every
-  signal net, which in r14 cost 0.48 ns of setup. The antenna diodes come
-  off their nets while it repairs, because Liberty's fanout limit counts
-  them and the resizer then chained buffers onto the slowest path. The
-  routed database is extracted in an OpenROAD run of its own, because the
-  extractor rewrites the wires of the database it reads and the router
-  then stopped on them (DRT-1010).
+  cells moved. Before, it rerouted every signal net, which in r14 cost
+  0.48 ns of setup. The antenna diodes come off their nets while it
+  repairs, because Liberty's fanout limit counts them and the resizer then
+  chained buffers onto the slowest path. The routed database is extracted
+  in an OpenROAD run of its own, because the extractor rewrites the wires
+  of the database it reads and the router then stopped on them (DRT-1010).
 - The check that gates detailed routing reads a fresh global route, since
   incremental routes had left stale estimates (run r13).
 - The power-ratio check propagates the clocks. Before, a placement
   estimate gave the clock wires no capacitance, which is why r08 put the
   clock stage at 13.8% idle.
 - Hold at the SRAM inputs: with each SRAM's clock tap on its pin edge,
-  every routed SRAM clock arrives 0.1 to 0.4 ns earlier than the global-route
-  estimate that the last hold repair uses (`make sram-clocks`, run r16),
-  so routing only adds margin there.
-- Everything that release 1.0 had closed still passes in r16: timing,
-  IR drop, DRC, LVS, antenna, gate-level simulation, equivalence, the rtl
-  comparison, crossings, the bench's mutants and coverage, and every own
-  check but the idle power ratio.
-
-## Since release 1.1
-
-The clock stage now downsizes the always-on clock buffers, from the leaves
-up, to the smallest size that keeps the clock slew at their loads within
-0.12 ns at the slow corner, before the branches are balanced. The tree
-builder had used its largest buffers at every level above the gates. Run
-r17, the clock stage alone on the r16 placement, gives 13.4% idle and
-35.8% quarter load there (r16: 15.4% and 37.3%), with setup +0.148 ns and
-hold +0.040 ns after repair. Routed, it reads setup +0.601 ns and hold
-−0.107 ns at slow and −0.123 ns at fast (16 and 45 endpoints) before the ECO
-stage, which then stopped on a method name in its delay-cell fallback,
-fixed since but not run again. No sign-off run has been made of this flow,
-so the release figures above stand.
+  every routed SRAM clock arrives earlier than the global-route estimate
+  that the last hold repair before the ECO uses (0.1 to 0.4 ns at slow in
+  r16, 0.2 to 0.7 ns in r18, `make sram-clocks`), so routing only adds
+  margin there.
 
 ## Using the repository
 
@@ -158,36 +163,32 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 ## Open items
 
 `signoff/pending` is empty, since every check of the sign-off command
-passes on r16.
+passes on r18, and every own check passes too. What remains are weaknesses
+of the flow:
 
-- Idle power is 15.4% of full load on the routed netlist of r16 (target
-  15%; quarter load 37.3% meets its 40%). In the idle window the always-on
-  clock trunk takes 3.26 mW of 4.68 mW (r16), and the clock pins of the 236
-  registers outside the gates 1.17 mW (r10). Four attempts missed: the r05
-  tree (23.1%), the r08 tree of r10 (15.4%), registers outside the gates
-  left early (r11, 13.8% but port skew fails), and a partial balance within
-  the shift-mode limit (r13, 0.11 mW at the clock stage of the 0.16 mW
-  needed). The fifth, downsized always-on buffers at the current commit,
-  gives 13.4% at the clock stage (r17) and has not been routed or signed
-  off. A coarse clock gate at the head of each large unit, an RTL change
-  after freeze, stays the step after that.
 - In the ECO stage the router, reading the routed database in a new
-  OpenROAD run, starts from about 2,000 markers in wires it was not asked to
-  touch and clears them by routing neighbours again (five passes in r15
-  and r16). How many nets it moved was not measured.
-- The flow's final report counts 9 fanout pins over 8 on r16, because it
+  OpenROAD run, starts from about 2,700 markers in wires it was not asked to
+  touch and clears them by routing neighbours again (seven passes in r18).
+  How many nets it moved beyond the 163 that the stage routes again was not
+  measured.
+- The flow's final report counts 4 fanout pins over 8 on r18, because it
   takes the antenna diodes as loads. Sign-off does not, and passes fanout.
-- Two clock drivers stay above the slow-corner limit of the slew repair on
-  the global routes (0.15 ns, r16); sign-off's clock-pin slew at typical
-  passes. The repair does not split a wire whose far load lies beyond its
-  reach while the load groups' centres do not.
+- Four clock drivers stay above the slow-corner limit of the slew repair on
+  the global routes (0.15 ns, r18); sign-off's clock-pin slew at typical
+  passes with 81.6 ps. The repair does not split a wire whose far load lies
+  beyond its reach while the load groups' centres do not.
+- Idle power has 1.4 points of margin (13.6% against 15%). The downsizing
+  slows the trunk, so balancing adds delay cells and gives back part of
+  the saving (0.65 of the 0.97 mW that a trial without rebalancing saved,
+  r17). A downsizing that also bounds each buffer's delay would keep more.
 - The power ratios of the own check and of the views' power reports are
   read on the flow's own typical extraction, so that they run beside the
   sign-off run.
 - The Liberty views read optimistic at the inputs against the netlist timed
-  with the same parasitics, beyond the resets by up to 0.158 ns on setup and
-  0.223 ns on hold in the slow view and 0.081 and 0.080 ns in the fast view
-  (r16, see the integration notes). The views report the
-  difference and fail only on a view that does not load or time.
+  with the same parasitics, beyond the resets by up to 0.222 ns on setup and
+  0.289 ns on hold in the slow view and 0.103 and 0.102 ns in the fast view
+  (r18, see the integration notes). The slower tree raised these from
+  0.158 and 0.223 ns at slow (r16). The views report the difference and fail
+  only on a view that does not load or time.
 - Three mutants survive (15, 98, 108), each argued in `tb/README.rst`
   without a proof.
