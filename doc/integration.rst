@@ -100,7 +100,8 @@ differ by corner, so each corner has its own SDC.
 
 ``make views-selftest`` runs each of these checks once on a bad input and
 expects each to fail with its own message. It is not part of
-``make signoff`` and was not run on the r18 views.
+``make signoff``. Run on the r18 views after that run, every check failed
+on its bad input with its own message.
 
 Outline and placement
 ---------------------
@@ -766,8 +767,9 @@ error. None of these checks misses on r18.
   not as supply pins, as the timing model writes them.
 - The LEF view leaves a 10.71 µm strip along the north edge without
   obstructions.
-- The checks of ``make views-selftest`` were not run on the r18 views,
-  because ``make signoff`` does not include them.
+- ``make signoff`` does not run ``make views-selftest``, so a run of record
+  shows the view checks failing on bad inputs only when it is run apart
+  (done for r18).
 - The power reports do not record which parasitics they were measured with.
   The power summary names them only when ``FINAL_SPEF`` is given to
   ``make views``. ``make signoff`` gives it, and r18 was measured with
