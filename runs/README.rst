@@ -201,3 +201,13 @@ uncertainty unless a record says otherwise.
      - 0 (sign-off DRC, LVS, antenna)
      - 0.773 cells, 56.5% utilization
      - 49,192 placed
+   * - ``r19`` r18 repeated from a clean checkout of the release commit
+     - 83650d9
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +0.609 (sign-off, max RC), as r18
+     - 0
+     - met; +0.038 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, LVS, antenna)
+     - 0.773 cells, 56.5% utilization
+     - 49,192 placed; GDS as r18 apart from dates

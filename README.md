@@ -16,8 +16,10 @@ made by one `make signoff THREADS=11 SIGNOFF_FLAGS=--record` from a clean
 checkout of the flow at commit 7e45818 (RTL frozen at commit 0fbb48b, on
 the outline fixed at RTL freeze). The checkout began at 5b8e08c and was
 fast-forwarded to 7e45818 while the routing stage ran, and only the ECO
-stage's script changed in between, as the run record explains. The commits
-after 7e45818 add run
+stage's script changed in between, as the run record explains. Run r19,
+the same command from a clean checkout of the tagged commit, repeated r18
+exactly (the same sign-off and own-check figures, and the same GDS apart
+from its header dates). The commits after 7e45818 add run
 records, documents and a help-text fix in the drop-map script. The figures
 below come from run r18.
 
