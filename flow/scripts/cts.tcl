@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/coarse_gates.tcl
 read_db $build_dir/3_place.odb
 read_constraints $func_sdc
 set_parasitics
@@ -14,20 +15,23 @@ file mkdir $report_dir
 # clock gates beside their registers
 # Each gate moves to the centre of the registers it clocks, so that its own
 # branch starts where its registers are. The enable wire grows instead, and
-# it has most of a cycle.
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
-    continue
+# it has most of a cycle. The fine gates move first, because a unit's coarse
+# gate then goes to the centre of its fine gates and its own registers.
+foreach coarse {0 1} {
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [is_coarse_gate $inst] != $coarse} {
+      continue
+    }
+    set loads [loads_of [[$inst findITerm GCLK] getNet]]
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [[$pin getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
   }
-  set loads [loads_of [[$inst findITerm GCLK] getNet]]
-  set x 0.0
-  set y 0.0
-  foreach pin $loads {
-    lassign [[$pin getInst] getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
 }
 detailed_placement
 
@@ -220,8 +224,11 @@ proc mean {values} {
 }
 
 # branches
-# A branch is a clock gate with every register below it, or the registers on
-# one net outside the gates. Each is delayed as a whole.
+# A branch is a fine clock gate with every register below it, or the
+# registers on one net outside the fine gates. Each is delayed as a whole. A
+# coarse gate is no branch of its own, since a delay at its output would
+# delay every fine gate of the unit too: the registers that it clocks
+# directly are delayed net by net, like those outside the gates.
 proc walk_tree {net gate branches_name} {
   upvar $branches_name branches
   if {$net eq "NULL"} {
@@ -233,6 +240,8 @@ proc walk_tree {net gate branches_name} {
     set master [[$inst getMaster] getName]
     if {[is_register $inst]} {
       lappend registers $pin
+    } elseif {[is_coarse_gate $inst]} {
+      walk_tree [[$inst findITerm GCLK] getNet] "" branches
     } elseif {[is_clock_gate $inst]} {
       dict set branches [$inst findITerm CLK] {}
       walk_tree [[$inst findITerm GCLK] getNet] [$inst findITerm CLK] branches
@@ -625,6 +634,9 @@ dict for {inst pins} $sram_clock_pins {
   }
   puts $summary $line
 }
+
+puts $summary ""
+report_coarse_gates $summary
 
 puts $summary ""
 puts $summary "hold slack at the SRAM input pins"

@@ -1,6 +1,8 @@
 # Final stage: database, DEF, netlist, reports and picture
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
+source flow/scripts/coarse_gates.tcl
 read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -112,6 +114,8 @@ foreach pin [get_pins -hierarchical */?_CLK] {
   set clock_slew [expr {max($clock_slew, [get_property $pin slew_max_rise])}]
 }
 puts $summary [format "largest clock pin slew at the slow corner %.3f ns" $clock_slew]
+puts $summary ""
+report_coarse_gates $summary
 
 # area
 set cell_area 0.0
