@@ -6,6 +6,11 @@ SIGNOFF_OUT ?= build/signoff/candytuft_mf
 four-state:
 	$(PYTHON) scripts/four_state_check.py
 
+# Reads the RTL only, so it needs no flow stage.
+.PHONY: coarse-gate-proof
+coarse-gate-proof:
+	$(PYTHON) scripts/coarse_gate_proof.py --log build/coarse_gate_proof.txt
+
 # Chains are stitched at placement, and its log gives their lengths.
 scan-shift: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON) scripts/scan_shift_check.py --odb $< --chain-log $(FLOW_BUILD)/logs/3_place.log
@@ -61,3 +66,12 @@ sram-clocks: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_B
 	$(call SRAM_ARRIVAL,$(FLOW_BUILD)/5_1_global_route.odb,global_routing,global_route)
 	$(call SRAM_ARRIVAL,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.spef,routed)
 	paste build/sram_clocks/clock_stage.txt build/sram_clocks/global_route.txt build/sram_clocks/routed.txt
+
+# Layout, placement and clock tree pictures for the run records. Set
+# PICTURES_RUN (e.g. r18) to put the run in the titles and file names.
+PICTURES_ODB ?= $(FLOW_BUILD)/6_final.odb
+PICTURES_RUN ?=
+.PHONY: pictures
+pictures: $(PICTURES_ODB)
+	$(PYTHON) scripts/layout_pictures.py --odb $< --out build/pictures --threads $(THREADS) \
+	  $(if $(PICTURES_RUN),--label $(PICTURES_RUN) --prefix $(PICTURES_RUN)_)
