@@ -75,3 +75,26 @@ PICTURES_RUN ?=
 pictures: $(PICTURES_ODB)
 	$(PYTHON) scripts/layout_pictures.py --odb $< --out build/pictures --threads $(THREADS) \
 	  $(if $(PICTURES_RUN),--label $(PICTURES_RUN) --prefix $(PICTURES_RUN)_)
+
+# Cells and area by the stage that adds them, and the wires of the routed
+# database against those after the ECO stage, for the run records. The
+# databases are no prerequisites, so that these read a finished build and
+# never start the flow. A missing one stops the script.
+ACCOUNT_RUN = mkdir -p build/$(1) && BUILD_DIR=$(FLOW_BUILD) ACCOUNT_OUT=build/$(1) QT_QPA_PLATFORM=offscreen \
+  /usr/bin/time -f "runtime %e s, peak memory %M kB" openroad -no_init -threads $(THREADS) -exit scripts/$(2).tcl \
+  > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+.PHONY: cell-account eco-wire-diff
+cell-account:
+	$(call ACCOUNT_RUN,cell_account,cell_account)
+	cat build/cell_account/cell_account.rpt
+
+eco-wire-diff:
+	mkdir -p build/eco_wire_diff
+	WIRE_DIFF_PHASE=before WIRE_DIFF_OUT=build/eco_wire_diff BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	  /usr/bin/time -f "runtime %e s, peak memory %M kB" openroad -no_init -threads $(THREADS) -exit \
+	  scripts/eco_wire_diff.tcl > build/eco_wire_diff/before.log 2>&1 || { tail -20 build/eco_wire_diff/before.log; exit 1; }
+	WIRE_DIFF_PHASE=after WIRE_DIFF_OUT=build/eco_wire_diff BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	  /usr/bin/time -f "runtime %e s, peak memory %M kB" openroad -no_init -threads $(THREADS) -exit \
+	  scripts/eco_wire_diff.tcl > build/eco_wire_diff/after.log 2>&1 || { tail -20 build/eco_wire_diff/after.log; exit 1; }
+	grep -h "^runtime" build/eco_wire_diff/before.log build/eco_wire_diff/after.log
+	cat build/eco_wire_diff/eco_wire_diff.rpt
