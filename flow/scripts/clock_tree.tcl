@@ -122,6 +122,26 @@ proc distance_um {pin x y} {
   return [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
 }
 
+proc load_groups {net} {
+  set loads [loads_of $net]
+  return [expr {[llength $loads] > 1 ? [split_loads $loads] : [list $loads]}]
+}
+
+# A long wire is only split where a group of its loads lies beyond reach.
+# Otherwise the slew comes from a weak driver, and the driver is made larger
+# (run r18: a buf_2 clock driver with six loads 85 to 270 um away).
+proc beyond_reach {net driver_x driver_y} {
+  global long_clock_wire
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach group [load_groups $net] {
+    lassign [centre_of $group] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $long_clock_wire} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # clock pin slew
 # Sign-off holds the clock-pin slew to 150 ps at the typical corner, which is
 # about 185 ps at the slow corner on these wires. Each driver whose register
@@ -157,19 +177,29 @@ proc repair_clock_slew {estimate} {
         }
       }
     }
+    # A pin on the net from a clock port has no driver here to repair. Its
+    # slew comes from the SDC's driving cell, and it is only counted.
     set drivers {}
+    set port_pins 0
     dict for {pin limit} $limits {
       if {[get_property $pin slew_max_rise] <= $limit} {
         continue
       }
       set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        incr port_pins
+      }
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
           dict set drivers [$driver getInst] $net
         }
       }
     }
-    utl::info FLW 54 "clock slew round $round: [dict size $drivers] drivers above $slow_clock_slew ns"
+    set limit_text "$slow_clock_slew ns at clock pins"
+    if {$estimate eq "-global_routing"} {
+      append limit_text " and [expr {2.0 * $slow_clock_slew}] ns at tree buffer inputs"
+    }
+    utl::info FLW 54 "clock slew round $round: [dict size $drivers] drivers and $port_pins port net pins above $limit_text"
     if {[dict size $drivers] == 0} {
       break
     }
@@ -184,7 +214,7 @@ proc repair_clock_slew {estimate} {
       lassign [$inst getLocation] driver_x driver_y
       set far [tcl::mathfunc::max {*}[lmap pin [loads_of $net] {distance_um $pin $driver_x $driver_y}]]
       set master [[$inst getMaster] getName]
-      if {$estimate eq "-global_routing" && $far > $long_clock_wire} {
+      if {$estimate eq "-global_routing" && $far > $long_clock_wire && [beyond_reach $net $driver_x $driver_y]} {
         dict set long_nets $net $inst
       } elseif {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
         dict set grow $inst $size
@@ -221,9 +251,7 @@ proc repair_clock_slew {estimate} {
     }
     dict for {net inst} $long_nets {
       lassign [$inst getLocation] driver_x driver_y
-      set loads [loads_of $net]
-      set groups [expr {[llength $loads] > 1 ? [split_loads $loads] : [list $loads]}]
-      foreach group $groups {
+      foreach group [load_groups $net] {
         lassign [centre_of $group] x y
         if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $long_clock_wire} {
           continue
@@ -243,4 +271,101 @@ proc repair_clock_slew {estimate} {
     }
     estimate_parasitics $estimate
   }
+}
+
+# cpu_clk registers
+# The clock stage balances the clk branches only. On cpu_clk the builder
+# puts the two clock gates and the 11 ungated registers on the same two
+# leaves, so the 73 registers behind the gates, which also pass a gate and
+# two levels of buffers, arrive about 0.5 ns after the others (run r18). The
+# registers on each net of the tree are delayed here as a group until their
+# mean arrival at the slow corner is within 60 ps of the mean of the latest
+# tenth. A group first gets a leaf buffer of its own at its centre, and then
+# delay cells ahead of that buffer, so that its registers still see a sharp
+# edge.
+proc cpu_clock_groups {} {
+  set groups {}
+  set queue [list [[[ord::get_db_block] findBTerm cpu_clk] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach pin [loads_of $net] {
+      set inst [$pin getInst]
+      if {[is_register $inst]} {
+        lappend registers $pin
+      } elseif {[is_clock_gate $inst]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL"} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+    if {[llength $registers] > 0} {
+      dict set groups $net $registers
+    }
+  }
+  return $groups
+}
+
+proc cpu_clock_arrival {pins} {
+  set values [lmap pin $pins {get_property [sta_pin $pin] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc balance_cpu_clock {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    # The target is taken again every round, because a group that leaves a
+    # leaf makes the gates on that leaf earlier.
+    set all {}
+    set early {}
+    dict for {net registers} [cpu_clock_groups] {
+      lappend all {*}[lmap pin $registers {get_property [sta_pin $pin] arrival_max_rise}]
+    }
+    set latest [lrange [lsort -real $all] [expr {int(0.9 * [llength $all])}] end]
+    set target [expr {[tcl::mathop::+ {*}$latest] / double([llength $latest])}]
+    dict for {net registers} [cpu_clock_groups] {
+      set deficit [expr {$target - [cpu_clock_arrival $registers]}]
+      if {$deficit >= 0.06} {
+        dict set early $net [list $registers $deficit]
+      }
+    }
+
+    dict for {net entry} $early {
+      lassign $entry registers deficit
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] &&
+          [llength [loads_of $net]] == [llength $registers]} {
+        set load_pins [list [[$driver getInst] findITerm A]]
+        lassign [[$driver getInst] getLocation] x y
+        if {$deficit >= 0.55} {
+          set cell sg13g2_dlygate4sd3_1
+        } elseif {$deficit >= 0.3} {
+          set cell sg13g2_dlygate4sd2_1
+        } elseif {$deficit >= 0.2} {
+          set cell sg13g2_dlygate4sd1_1
+        } else {
+          set cell sg13g2_buf_2
+        }
+      } else {
+        set load_pins $registers
+        lassign [centre_of $registers] x y
+        set cell [expr {[llength $registers] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+      }
+      set name cpu_balance_${round}_$added
+      insert_buffer -buffer_cell $cell -load_pins [lmap pin $load_pins {sta_pin $pin}] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_clk
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    utl::info FLW 57 [format "cpu_clk balance round %d: target %.3f ns, %d groups delayed" $round $target [dict size $early]]
+    if {[dict size $early] == 0} {
+      break
+    }
+  }
+  return $added
 }

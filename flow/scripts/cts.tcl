@@ -386,6 +386,12 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
+# cpu_clk registers
+# The builder hangs the register port's ungated flops on the leaves beside
+# its two gates, about 0.5 ns ahead of the gated flops, and the balancing
+# above walks clk only.
+balance_cpu_clock
+
 # Clock pin slew, repaired once before the branches are balanced and again
 # after, on the balance buffers.
 repair_clock_slew -placement
