@@ -54,7 +54,8 @@ repository.
      - the same netlist with VDD and VSS on every cell, for the chip's LVS
    * - Liberty
      - ``candytuft_mf_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model of mode ``func`` at each corner
+     - timing model of mode ``func`` at each corner, corrected to the
+       netlist's port slacks (see Port timing)
    * - SPEF
      - ``candytuft_mf_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the final layout at each corner
@@ -88,20 +89,29 @@ differ by corner, so each corner has its own SDC.
 - A budget in the block's SDC that is not a plain figure, or a line that
   still needs the sign-off installation, stops the build.
 - Every standalone SDC is read in a new OpenROAD run on the layout, and the
-  worst setup and hold slack at each of the 200 data ports must equal, to
-  0.5 ps, what the block's own SDC gives (``reports/ports_MODE_CORNER_*``).
+  setup and hold slack at each of the 200 data ports, the worst and that of
+  rising and falling data, must equal to 0.5 ps what the block's own SDC
+  gives (``reports/ports_MODE_CORNER_*``).
 - Each Liberty view is read in OpenSTA with the kit's cells, linked as the
   one instance of a netlist with the Verilog view's ports, and timed with
   its corner's SDC. The check fails if a view does not load or link, if the
-  SDC names a port the view lacks, or if a port group is timed in the
-  netlist and not in the view (``reports/ports_func_CORNER_liberty.rpt``).
+  SDC names a port the view lacks, if a port is timed in the netlist and
+  not in the view, or if the view's setup or hold slack at any port, for
+  rising or falling data, is more than 10 ps above the netlist's
+  (``reports/ports_func_CORNER_liberty.rpt``).
 - The power summary fails if a report is missing or older than the
   database.
 
 ``make views-selftest`` runs each of these checks once on a bad input and
-expects each to fail with its own message. It is not part of
-``make signoff``. Run on the r18 views after that run, every check failed
-on its bad input with its own message.
+expects each to fail with its own message. The bad Liberty view is the slow
+view with four arcs moved by 30 ps, as listed in
+``tests/cases/views_optimistic/shifts.tsv``: the setup constraint of
+``s_axis_tvalid`` and the hold constraint of ``m_axis_tready`` are lowered,
+the clock to output of ``m_axis_tvalid`` is made earlier and that of
+``reg_ack`` later. The self-test is not part of ``make signoff``. Run on the
+views written again from the r18 database, every check failed on its bad
+input with its own message, and the optimistic view failed at exactly those
+four ports, each for rising and falling data.
 
 Outline and placement
 ---------------------
@@ -417,9 +427,12 @@ the core is in reset waits and completes after the core leaves reset. The
 interface description, section Resets, gives the behaviour at the ports.
 
 In ``func`` the SDC bounds each reset's wire to its synchronizer by one
-period of its clock and does not check hold on it. The Liberty views cannot
-carry that bound and time the resets by their setup arcs at the
-synchronizers instead.
+period of its clock and does not check hold on it. The Liberty views carry
+that bound in the setup arc of each reset pin, which the correction under
+Port timing raises to give the netlist's slack under the bound. A chip
+that times the resets by these arcs without the SDC's bound will see them
+pessimistic by about the clock latency at the synchronizers (3.5 ns at
+slow).
 
 Port timing
 -----------
@@ -451,8 +464,10 @@ period in ``func``, and every data port gets 20 ns in ``shift``.
 The table gives the worst slack of each port group as the Liberty views
 give it, read back with the corner's standalone SDC
 (``reports/ports_func_CORNER_liberty.rpt``). Every group meets its budget at
-every corner. In r18 the standalone SDC of each mode and corner gave the
-same slack as the block's own SDC at all 200 data ports, to within 0.05 ps.
+every corner. These are the corrected views described below, written again
+from the r18 database, and they give the netlist's slack to within 0.1 ps.
+In r18 the standalone SDC of each mode and corner gave the same slack as the
+block's own SDC at all 200 data ports, to within 0.05 ps.
 
 .. list-table:: Port slack from the Liberty views, setup / hold (ns)
    :header-rows: 1
@@ -463,114 +478,222 @@ same slack as the block's own SDC at all 200 data ports, to within 0.05 ps.
      - Fast
      - Run
    * - ``s_axis`` data, TUSER, TLAST, TVALID
-     - 0.830 / 0.708
-     - 1.576 / 0.401
-     - 2.002 / 0.219
+     - 0.609 / 0.419
+     - 1.430 / 0.232
+     - 1.899 / 0.117
      - r18
    * - ``s_axis_tready``
-     - 1.354 / 1.114
-     - 1.925 / 0.621
-     - 2.230 / 0.372
+     - 1.281 / 1.180
+     - 1.890 / 0.653
+     - 2.217 / 0.384
      - r18
    * - ``m_axis`` data, TLAST, TVALID
-     - 4.375 / 0.195
-     - 4.562 / 0.114
-     - 4.658 / 0.065
+     - 4.302 / 0.261
+     - 4.527 / 0.146
+     - 4.645 / 0.077
      - r18
    * - ``m_axis_tready``
-     - 1.525 / 1.111
-     - 2.825 / 0.679
-     - 3.532 / 0.423
+     - 1.397 / 0.825
+     - 2.739 / 0.512
+     - 3.471 / 0.323
      - r18
    * - ``reg_*`` inputs
-     - 11.555 / 0.840
-     - 12.107 / 0.497
-     - 12.414 / 0.315
+     - 11.516 / 0.755
+     - 12.084 / 0.444
+     - 12.399 / 0.279
      - r18
    * - ``reg_ack``, ``reg_rdata``
-     - 12.152 / 0.431
-     - 12.491 / 0.248
-     - 12.680 / 0.147
+     - 12.119 / 0.459
+     - 12.473 / 0.263
+     - 12.671 / 0.155
      - r18
    * - ``scan_in[0:6]``
-     - 1.914 / 0.790
-     - 2.731 / 0.416
-     - 3.180 / 0.218
+     - 1.700 / 0.523
+     - 2.591 / 0.261
+     - 3.081 / 0.127
      - r18
    * - ``scan_out[0:6]``
-     - 2.478 / 0.277
-     - 3.050 / 0.146
-     - 3.365 / 0.080
+     - 2.404 / 0.343
+     - 3.015 / 0.178
+     - 3.351 / 0.092
      - r18
    * - ``scan_in[7]``
-     - 10.543 / 0.956
-     - 11.016 / 0.560
-     - 11.280 / 0.344
+     - 10.473 / 0.860
+     - 10.970 / 0.504
+     - 11.248 / 0.307
      - r18
    * - ``scan_out[7]``
-     - 10.894 / 0.717
-     - 11.242 / 0.409
-     - 11.423 / 0.245
+     - 10.862 / 0.747
+     - 11.224 / 0.425
+     - 11.414 / 0.253
      - r18
 
 The same check times the netlist with the block's own SDC and the views'
-SPEF, as sign-off does, and compares. The Liberty views are more optimistic
-than the netlist at the inputs, and within 0.08 ns of it at the outputs. The
-resets are left out here, because the views time them by their setup arcs
-(see Resets):
+SPEF, as sign-off does, and compares the two port by port, for rising and
+falling data apart. At an output, setup and hold slack follow the longest
+and shortest clock to output, so the outputs compare the clock-to-output
+arcs both ways. The figures below are the view's slack less the netlist's,
+so a positive one means the view is optimistic and a negative one that it
+is pessimistic.
 
-.. list-table:: Largest optimism of the Liberty views against the netlist (ns)
+The model as ``write_timing_model`` writes it is optimistic, for two
+reasons. First, OpenSTA sets the SDC's derates aside while it writes a
+model, so every setup and hold constraint is the netlist's path without
+derates. A chip derates the view's clock-to-output arcs, but never its
+constraints, so the 5% early and late split of the block's own clock tree
+and input paths is lost at every input. Second, the model is written
+without driving cells, because the timing model would otherwise count the
+clock port's driving cell into every arc. The clock port then sees a sharp
+edge, and the first clock buffer switches faster than it does behind the
+driver. Every clock-to-output arc comes out about 0.06 ns short at slow.
+The chip's driver on the view sees only the pin's capacitance and is
+0.01 ns faster than on the block's clock wire. Together they show at the
+outputs as 0.07 ns of setup optimism and an equal hold pessimism.
+
+For example, at the slow corner of r18 a rising ``s_axis_tvalid`` has
+1.133 ns of setup slack in the netlist and 1.384 ns when the derates are
+removed, and the raw model gives 1.333 ns. A falling ``s_axis_tvalid`` has
+0.527 ns of hold slack in the netlist, 0.777 ns without derates and 0.821 ns
+in the raw model. So the derates are worth 0.25 ns on each side, and the
+sharp clock edge adds 0.04 ns to the hold optimism and takes 0.05 ns off
+the setup optimism. At ``m_axis_tvalid`` the raw model's arc at 10 fF is
+4.2357 ns, which is exactly the netlist's path without derates from an
+ideal edge at the ``clk`` pin (4.2356 ns). Behind the driver the same path
+takes 4.294 ns from the pin.
+
+OpenSTA has no way to write the model with the derates applied, so
+``make views`` corrects the model after it is written. The raw model
+(``reports/model_CORNER_raw.lib``) is timed in sta as the chip will time it,
+with the standalone SDC, and its slack is compared with the netlist's at
+each port, for rising and falling data apart. Each setup or hold constraint
+is raised by its own optimism. Each clock-to-output table is raised by the
+setup optimism divided by the late derate of 1.05, or, where there is none,
+lowered by the hold optimism divided by the early derate of 0.95. The
+transition tables and the clock tree paths are left as written. The moves
+are listed in ``reports/model_CORNER_correction.rpt``, and the first line
+of each corrected view names the raw model and the netlist report it was
+corrected against. The check then times the corrected view in a run of its
+own.
+
+.. list-table:: Raw models against the netlist, largest difference over
+   the group's ports and data edges, setup / hold (ns)
    :header-rows: 1
 
-   * - Corner
-     - Setup
-     - Hold
-     - Worst group
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
      - Run
-   * - slow
-     - 0.222
-     - 0.289
-     - ``s_axis`` inputs (setup and hold, with ``m_axis_tready`` at
-       0.286 on hold)
+   * - ``s_axis`` inputs
+     - +0.233 / +0.330
+     - +0.151 / +0.194
+     - +0.107 / +0.119
      - r18
-   * - typical
-     - 0.146
-     - 0.169
-     - ``s_axis`` inputs (setup and hold, with ``m_axis_tready`` at
-       0.167 on hold)
+   * - ``m_axis_tready``
+     - +0.127 / +0.294
+     - +0.086 / +0.170
+     - +0.062 / +0.101
      - r18
-   * - fast
-     - 0.103
-     - 0.102
-     - ``s_axis`` inputs (setup and hold)
+   * - ``reg_*`` inputs
+     - +0.085 / +0.098
+     - +0.052 / +0.059
+     - +0.035 / +0.038
+     - r18
+   * - ``m_axis`` outputs
+     - +0.073 / −0.066
+     - +0.035 / −0.031
+     - +0.013 / −0.012
+     - r18
+   * - ``s_axis_tready``
+     - +0.073 / −0.066
+     - +0.035 / −0.032
+     - +0.013 / −0.012
+     - r18
+   * - ``reg_ack``, ``reg_rdata``
+     - +0.033 / −0.029
+     - +0.019 / −0.016
+     - +0.010 / −0.008
+     - r18
+   * - ``rst_n``, ``cpu_rst_n``
+     - +3.521 / none
+     - +2.159 / none
+     - +1.385 / none
      - r18
 
-The optimism grows with the clock latency inside the block and is largest
-at the slow corner. The slower tree of r18 raised it at the slow corner from
-0.158 to 0.222 ns on setup and from 0.223 to 0.289 ns on hold (r16 to r18).
-The cause was traced on r06 and not again on r10, r16 or r18. On
-``s_axis_tvalid`` at the slow corner of r06, the view's setup arc for a
-rising input (−0.782 ns) came within 0.02 ns of the netlist's path with the
-capture clock taken midway between early and late, and its hold arc for a
-falling input (0.920 ns) within 0.01 ns of the netlist's path with the early
-clock. The view thus appears to lose the 5% derate split on the block's own
-clock path, which the netlist timing keeps.
+The raw models are the views that r18 handed off. Their optimism grows
+with the clock latency inside the block and is largest at the slow corner.
+These figures are per port and data edge, so they are slightly above the
+group-worst figures given for r18 before the correction (0.222 ns of setup
+and 0.289 ns of hold at the beam inputs at slow). The resets are bounded by a
+``set_max_delay`` that ignores the clock latency, which the raw model's
+setup arcs do not carry, so their optimism is the clock latency at the
+synchronizers.
 
-So a top level timed with the Liberty views of r18 must keep 0.23 ns of
-setup and 0.29 ns of hold margin at the block's inputs, or time the block
-flat with the Verilog view, the SPEF and the standalone SDC. The netlist's
-own slack at the ports is in ``reports/ports_func_CORNER_netlist.rpt``. At
-the beam inputs it is 0.609 ns of setup and 0.419 ns of hold at the slow
-corner, and 0.117 ns of hold at the fast one (r18). Note that the slow view
-shows the beam inputs' hold slack slightly up on r16 (0.708 against
-0.692 ns), while the netlist shows it down (0.419 against 0.472 ns),
-because the optimism grew with the tree.
+After the correction every difference lies between −0.1 and +0.1 ps at
+all three corners, the scan ports included (r18,
+``reports/ports_func_CORNER_liberty.rpt``). The table gives the largest and
+smallest difference of each group. At the outputs, setup and hold stand for
+the longest and shortest clock to output.
 
-Seen from the clock pins, the arcs of the views carry the slower tree. The
-table gives them for the beam and detection ports, from the ``arc_max`` and
+.. list-table:: Corrected views against the netlist, largest and smallest
+   difference over the group's ports and data edges, setup / hold (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``s_axis`` inputs
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - r18
+   * - ``m_axis_tready``
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - r18
+   * - ``reg_*`` inputs
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - r18
+   * - ``m_axis`` outputs
+     - 0.0, 0.0 / +0.1, 0.0
+     - 0.0, 0.0 / +0.1, +0.1
+     - 0.0, 0.0 / +0.1, +0.1
+     - r18
+   * - ``s_axis_tready``
+     - 0.0, 0.0 / +0.1, 0.0
+     - 0.0, 0.0 / +0.1, +0.1
+     - 0.0, 0.0 / +0.1, 0.0
+     - r18
+   * - ``reg_ack``, ``reg_rdata``
+     - 0.0, 0.0 / 0.0, −0.1
+     - 0.0, 0.0 / 0.0, 0.0
+     - 0.0, 0.0 / 0.0, 0.0
+     - r18
+   * - ``rst_n``, ``cpu_rst_n``
+     - 0.0, 0.0 / none
+     - 0.0, 0.0 / none
+     - 0.0, 0.0 / none
+     - r18
+
+The largest is +0.1 ps of hold at the ``m_axis`` outputs, ``s_axis_tready``
+and ``scan_out[0:6]``, from the five decimals of the Liberty tables. So a
+top level timed with these views needs no margin for them, and the views
+carry no pessimism beyond that rounding. The correction holds for the conditions of the standalone SDC: a
+driver of sg13g2_buf_4 at every input, 10 fF at the outputs and 5% derates.
+The constraints are single figures, so a chip that drives the inputs much
+more slowly, or derates by other than 5%, gets a slightly different result
+from the netlist.
+
+Seen from the clock pins, the corrected arcs read as follows. The table
+gives them for the beam and detection ports, from the ``arc_max`` and
 ``arc_min`` columns of the same reports. An input's figures are the largest
 setup and hold constraints of its group, an output's the longest and
-shortest clock to output.
+shortest clock to output with the SDC's derates.
 
 .. list-table:: Liberty arcs at the ``clk`` pin (ns)
    :header-rows: 1
@@ -581,32 +704,28 @@ shortest clock to output.
      - Fast
      - Run
    * - ``s_axis`` inputs, setup / hold constraint
-     - −2.099 / 2.831
-     - −1.304 / 1.754
-     - −0.847 / 1.143
+     - −1.877 / 3.120
+     - −1.158 / 1.923
+     - −0.744 / 1.245
      - r18
    * - ``m_axis`` data, TLAST, TVALID, clock to output, longest / shortest
-     - 4.571 / 4.122
-     - 2.801 / 2.524
-     - 1.799 / 1.622
+     - 4.644 / 4.188
+     - 2.836 / 2.556
+     - 1.812 / 1.634
      - r18
    * - ``s_axis_tready``, clock to output, longest / shortest
-     - 5.461 / 4.865
-     - 3.308 / 2.941
-     - 2.097 / 1.873
+     - 5.534 / 4.931
+     - 3.343 / 2.972
+     - 2.110 / 1.885
      - r18
 
-Against r16, the beam inputs must be held 0.97 ns longer after the ``clk``
-edge at the slow corner (2.831 against 1.858 ns) and 0.30 ns longer at the
-fast one (1.143 against 0.846 ns), and the detection outputs change up to
-1.05 ns later at slow (4.571 against 3.523 ns). A chip that budgets its own
-hold at the block's inputs from the r16 views must budget again.
-
-The Liberty views were written from the standalone SDC without
-``set_driving_cell``, because the timing model would otherwise count the
-clock port's driving cell into every arc. The chip applies its own driver at
-the clock pins. The check applies the SDC's 5% derates to the views' arcs,
-as a top level applies its own.
+Against r16, the beam inputs must be held 1.26 ns longer after the ``clk``
+edge at the slow corner (3.120 against 1.858 ns) and 0.40 ns longer at the
+fast one (1.245 against 0.846 ns), and the detection outputs change up to
+1.12 ns later at slow (4.644 against 3.523 ns). The r16 views were not
+corrected, and the correction accounts for 0.29, 0.10 and 0.07 ns of these
+changes. A chip that budgets its own hold at the block's inputs from the
+r16 views must budget again.
 
 Scan
 ----
@@ -730,8 +849,8 @@ These figures rest on estimates:
   extraction. They have not been compared with a run on sign-off's
   extraction.
 - The IR drop assumes the chip's TopMetal2 pattern given under Supply.
-- The Liberty views are optimistic at the inputs by the amounts in the table
-  under Port timing.
+- The Liberty views are corrected to the netlist for the standalone SDC's
+  driver, load and 5% derates, as described under Port timing.
 
 Open items
 ----------
@@ -762,7 +881,15 @@ error. None of these checks misses on r18.
   diodes, and without them every pin is within 8 (counted on the final
   DEF). The sign-off electrical check does not count diodes as fanout and
   passes, with 8 at its worst pins.
-- The Liberty views are optimistic at the inputs, as given under Port timing.
+- The Liberty views match the netlist only because a correction moves
+  their arcs after ``write_timing_model``, which drops the derates. The
+  correction is measured with the standalone SDC's driver, load and
+  derates, and is not checked under any other.
+- One clock-to-output table serves both the longest and the shortest path
+  of an output. The correction removes the setup optimism, and in r18 this
+  left the hold within 0.1 ps at every output. An output whose longest and
+  shortest paths differ would keep the difference as hold optimism, which
+  the check reports.
 - The Liberty views list VDD and VSS as plain input pins with no capacitance,
   not as supply pins, as the timing model writes them.
 - The LEF view leaves a 10.71 µm strip along the north edge without

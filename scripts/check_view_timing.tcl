@@ -116,32 +116,44 @@ proc worst {a b} {
   return [expr {min($a, $b)}]
 }
 
-# slacks of the netlist with the source SDC, per group
+# port slacks of the netlist with the source SDC
 set netlist {}
 set stream [open $::env(NETLIST_PORTS)]
 foreach line [split [read $stream] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  if {[llength [split $line "\t"]] != 4} {
+  if {[llength [split $line "\t"]] != 8} {
     fail "$::env(NETLIST_PORTS): unparsed line: $line"
   }
-  lassign [split $line "\t"] port direction setup hold
-  set group [group_of $port]
-  lassign [expr {[dict exists $netlist $group] ? [dict get $netlist $group] : {INF INF}}] worst_setup worst_hold
-  dict set netlist $group [list [worst $worst_setup $setup] [worst $worst_hold $hold]]
+  foreach figure [lrange [split $line "\t"] 2 end] {
+    if {$figure ne "INF" && ![string is double -strict $figure]} {
+      fail "$::env(NETLIST_PORTS): unparsed line: $line"
+    }
+  }
+  dict set netlist [lindex [split $line "\t"] 0] [lrange [split $line "\t"] 2 end]
 }
 close $stream
+if {![dict size $netlist]} {
+  fail "no port slacks in $::env(NETLIST_PORTS)"
+}
 
-# the view's slacks and arcs, per group
+# A view is failed where it is more optimistic than this at any port, on
+# either side.
+set limit 0.010
+
+# Each port's slack in the view against the netlist, for rising and falling
+# data apart. At an output, setup and hold slack follow the longest and
+# shortest clock to output.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set view {}
+set failures {}
 set members {}
+set summary {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {$name in $clock_ports} {
@@ -149,8 +161,41 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
   set group [group_of $name]
   dict lappend members $group $port
-  lassign [expr {[dict exists $view $group] ? [dict get $view $group] : {INF INF}}] worst_setup worst_hold
-  dict set view $group [list [worst $worst_setup [get_property $port slack_max]] [worst $worst_hold [get_property $port slack_min]]]
+  if {![dict exists $netlist $name]} {
+    lappend failures "$name is not in $::env(NETLIST_PORTS)"
+    continue
+  }
+  set direction [get_property $port direction]
+  set sides [expr {$direction eq "input" ? {setup hold} : {{longest clock to output} {shortest clock to output}}}]
+  lassign [expr {[dict exists $summary $group] ? [dict get $summary $group] : {INF INF INF INF {} {} {} {}}}] \
+    setup hold netlist_setup netlist_hold high_setup low_setup high_hold low_hold
+  lassign [dict get $netlist $name] reference_setup reference_hold
+  set setup [worst $setup [get_property $port slack_max]]
+  set hold [worst $hold [get_property $port slack_min]]
+  set netlist_setup [worst $netlist_setup $reference_setup]
+  set netlist_hold [worst $netlist_hold $reference_hold]
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} reference [lrange [dict get $netlist $name] 2 end] \
+      side [list [lindex $sides 0] [lindex $sides 0] [lindex $sides 1] [lindex $sides 1]] \
+      edge {rising falling rising falling} high {high_setup high_setup high_hold high_hold} low {low_setup low_setup low_hold low_hold} {
+    set figure [get_property $port $property]
+    if {($figure eq "INF") != ($reference eq "INF")} {
+      lappend failures "$name: $side slack of $edge data $figure ns in the view, $reference ns in the netlist"
+    } elseif {$figure ne "INF"} {
+      set difference [expr {$figure - $reference}]
+      set $high [expr {[set $high] eq "" ? $difference : max([set $high], $difference)}]
+      set $low [expr {[set $low] eq "" ? $difference : min([set $low], $difference)}]
+      if {$difference > $limit} {
+        lappend failures [format "%s: %s slack of %s data %.3f ns in the view, %.3f ns in the netlist, optimistic by %.3f ns" \
+          $name $side $edge $figure $reference $difference]
+      }
+    }
+  }
+  dict set summary $group [list $setup $hold $netlist_setup $netlist_hold $high_setup $low_setup $high_hold $low_hold]
+}
+dict for {name slacks} $netlist {
+  if {[llength [get_ports -quiet $name]] != 1} {
+    lappend failures "$name of $::env(NETLIST_PORTS) is not a port of the view"
+  }
 }
 
 # Inputs give the model's setup and hold constraint, outputs its clock to
@@ -179,9 +224,12 @@ proc arcs {ports direction} {
   return $found
 }
 
-proc show {value} {
-  if {$value eq "INF"} {
+proc show {value {digits 3}} {
+  if {$value eq "INF" || $value eq ""} {
     return "-"
+  }
+  if {$digits == 4} {
+    return [format %+.4f $value]
   }
   return [format %.3f $value]
 }
@@ -189,43 +237,34 @@ proc show {value} {
 set stream [open $::env(PORT_REPORT) w]
 puts $stream "Port timing of $::env(VIEW_LIB) with $::env(VIEW_SDC), against $::env(NETLIST_PORTS)"
 puts $stream "Slacks and arcs are in ns. Input arcs are the largest setup and hold constraint of the group, output arcs"
-puts $stream "the longest and shortest clock to output. A positive difference means the view is more optimistic than the netlist."
+puts $stream "the longest and shortest clock to output. Differences are the view's slack less the netlist's for each port and"
+puts $stream "each data edge, the largest and smallest of the group. A positive difference means the view is more optimistic,"
+puts $stream [format "and one above %.3f ns fails the view. At outputs, setup and hold follow the longest and shortest clock to output." $limit]
 puts $stream ""
-puts $stream [format "%-21s %5s %7s %7s %9s %9s %9s %9s %7s %7s" group ports arc_max arc_min setup hold netlist_s netlist_h diff_s diff_h]
-set failures {}
-set most_setup 0.0
-set most_hold 0.0
+puts $stream [format "%-21s %5s %7s %7s %9s %9s %9s %9s %8s %8s %8s %8s" group ports arc_max arc_min setup hold \
+  netlist_s netlist_h ds_max ds_min dh_max dh_min]
+set most_setup ""
+set most_hold ""
 foreach {group pattern} $groups {
   if {![dict exists $members $group]} {
     lappend failures "no port of group $group in the view"
     continue
   }
   set ports [dict get $members $group]
-  set direction [get_property [lindex $ports 0] direction]
-  lassign [dict get $view $group] setup hold
-  lassign [expr {[dict exists $netlist $group] ? [dict get $netlist $group] : {INF INF}}] netlist_setup netlist_hold
-  lassign [arcs $ports $direction] arc_max arc_min
-  set differences {}
-  foreach figure [list $setup $hold] reference [list $netlist_setup $netlist_hold] side {setup hold} {
-    if {($figure eq "INF") != ($reference eq "INF")} {
-      lappend failures "$group: $side slack [show $figure] from the view, [show $reference] from the netlist"
-      lappend differences "-"
-    } elseif {$figure eq "INF"} {
-      lappend differences "-"
-    } else {
-      set difference [expr {$figure - $reference}]
-      lappend differences [format %+.3f $difference]
-      if {$group ne "resets"} {
-        set most_$side [expr {max([set most_$side], $difference)}]
-      }
-    }
+  lassign [arcs $ports [get_property [lindex $ports 0] direction]] arc_max arc_min
+  lassign [dict get $summary $group] setup hold netlist_setup netlist_hold high_setup low_setup high_hold low_hold
+  if {$high_setup ne ""} {
+    set most_setup [expr {$most_setup eq "" ? $high_setup : max($most_setup, $high_setup)}]
   }
-  puts $stream [format "%-21s %5d %7s %7s %9s %9s %9s %9s %7s %7s" $group [llength $ports] $arc_max $arc_min \
-    [show $setup] [show $hold] [show $netlist_setup] [show $netlist_hold] {*}$differences]
+  if {$high_hold ne ""} {
+    set most_hold [expr {$most_hold eq "" ? $high_hold : max($most_hold, $high_hold)}]
+  }
+  puts $stream [format "%-21s %5d %7s %7s %9s %9s %9s %9s %8s %8s %8s %8s" $group [llength $ports] $arc_max $arc_min \
+    [show $setup] [show $hold] [show $netlist_setup] [show $netlist_hold] \
+    [show $high_setup 4] [show $low_setup 4] [show $high_hold 4] [show $low_hold 4]]
 }
 puts $stream "scan_en and scan_mode are held by case analysis, for which OpenSTA gives a slack of 0."
-puts $stream "The resets' bound is a set_max_delay, which the view does not carry, so the view times them by its setup arcs at the synchronizers."
-puts $stream [format "Beyond the resets the view is optimistic by up to %.3f ns on setup and %.3f ns on hold." $most_setup $most_hold]
+puts $stream [format "The view is optimistic by at most %s ns on setup and %s ns on hold." [show $most_setup 4] [show $most_hold 4]]
 foreach failure $failures {
   puts $stream "FAILED: $failure"
 }
@@ -235,6 +274,6 @@ set stream [open $::env(PORT_REPORT)]
 puts [read $stream]
 close $stream
 if {[llength $failures]} {
-  fail "[llength $failures] group(s) timed differently by the view, see $::env(PORT_REPORT)"
+  fail "[llength $failures] failure(s), see $::env(PORT_REPORT)"
 }
-puts "PASS view timing: $corner view loads and times every port group"
+puts "PASS view timing: $corner view loads and is within $limit ns of the netlist at every port"

@@ -68,6 +68,171 @@ if {$step eq "physical"} {
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+set raw_model $report_dir/model_${corner}_raw.lib
+
+# write_timing_model sets the SDC's derates aside while it writes, so the
+# setup and hold constraints lose the early and late split of the block's
+# own clock and data paths. A chip derates the view's clock-to-output arcs
+# but never its constraints. The model is also written without driving
+# cells, and the sharp edge at the clock port makes its arcs short. So the
+# raw model is timed here as the chip will time it, with the standalone SDC
+# in sta, and every arc of a port is moved by the optimism measured against
+# the netlist's port slacks.
+if {$step eq "correct"} {
+  if {[catch {read_liberty $raw_model} message]} {
+    error "$raw_model does not load: $message"
+  }
+
+  # one-instance netlist with the ports of the Verilog view
+  set stream [open $views_dir/$design.v]
+  set declarations {}
+  set names {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);$} $line -> direction range name]} {
+      lappend declarations "  $direction $range$name;"
+      lappend names $name
+    } elseif {[regexp {^\s*(wire|endmodule)\M} $line]} {
+      break
+    }
+  }
+  close $stream
+  set top $report_dir/model_${corner}_top.v
+  set stream [open $top w]
+  puts $stream "module ${design}_view_top ([join $names {, }]);"
+  puts $stream [join $declarations "\n"]
+  puts $stream "  $design block ([join [lmap name $names {string cat ".$name" "($name)"}] {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  read_verilog $top
+  link_design ${design}_view_top
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $standalone_sdc} message]
+  set log [sta::redirect_string_end]
+  if {$failed || [regexp -line {^(Error|Warning)} $log]} {
+    error "$standalone_sdc does not apply to the raw model: $message $log"
+  }
+
+  # The chip scales a clock-to-output arc by the cell derate, so a move of
+  # the arc changes the port's slack by that factor.
+  set file [open $standalone_sdc]
+  set sdc_text [read $file]
+  close $file
+  foreach side {late early} {
+    if {[regexp -all -line "^set_timing_derate -$side (\\S+) -cell_delay\$" $sdc_text] != 1} {
+      error "$standalone_sdc: no single -$side cell derate"
+    }
+    regexp -line "^set_timing_derate -$side (\\S+) -cell_delay\$" $sdc_text -> derate_$side
+  }
+
+  set netlist {}
+  set stream [open $netlist_ports]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength [split $line "\t"]] != 8} {
+      error "$netlist_ports: unparsed line: $line"
+    }
+    dict set netlist [lindex [split $line "\t"] 0] [lrange [split $line "\t"] 4 end]
+  }
+  close $stream
+
+  # Optimism is the view's slack less the netlist's, for rising and falling
+  # data apart. A constraint moves by its own optimism. A clock-to-output
+  # arc moves to end the setup optimism, or else the hold optimism, and the
+  # other side is left to the check.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set shifts {}
+  set table [list "# port\tdirection\tedge\tsetup_optimism_ns\thold_optimism_ns\tsetup_shift_ns\thold_shift_ns\toutput_shift_ns"]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    if {![dict exists $netlist $name]} {
+      error "$name is not in $netlist_ports"
+    }
+    set optimism {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} reference [dict get $netlist $name] {
+      set figure [get_property $port $property]
+      if {($figure eq "INF") != ($reference eq "INF")} {
+        error "$name: $property $figure in the raw model, $reference in the netlist"
+      }
+      lappend optimism [expr {$figure eq "INF" ? 0.0 : $figure - $reference}]
+    }
+    foreach edge {rise fall} setup [lrange $optimism 0 1] hold [lrange $optimism 2 3] {
+      set moves {0.0 0.0 0.0}
+      if {[get_property $port direction] eq "input"} {
+        set moves [list [expr {max($setup, 0.0)}] [expr {max($hold, 0.0)}] 0.0]
+      } elseif {$setup > 0.0} {
+        lset moves 2 [expr {$setup / $derate_late}]
+      } elseif {$hold > 0.0} {
+        lset moves 2 [expr {-$hold / $derate_early}]
+      }
+      dict set shifts $name $edge $moves
+      lappend table [format "%s\t%s\t%s\t%+.4f\t%+.4f\t%.4f\t%.4f\t%+.4f" \
+        $name [get_property $port direction] $edge $setup $hold {*}$moves]
+    }
+  }
+
+  # Every values line of a constraint or delay table under a moved port is
+  # rewritten. Transitions and the clock tree paths stay as written.
+  set file [open $raw_model]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set pin ""
+  set kind ""
+  set group ""
+  set moved {}
+  set output [list "/* Generated by flow/scripts/views.tcl: $raw_model with each port's measured optimism against $netlist_ports removed; do not edit */"]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set kind ""
+    }
+    regexp {^\s*timing_type : (\w+);} $line -> kind
+    regexp {^\s*(\w+)\([^)]*\) \{$} $line -> group
+    if {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail] && [dict exists $shifts $pin]
+        && [regexp {^(rise|fall)_constraint$|^cell_(rise|fall)$} $group -> edge output_edge]} {
+      set edge_moved [expr {$edge ne "" ? $edge : $output_edge}]
+      lassign [dict get $shifts $pin $edge_moved] setup hold delay
+      set move ""
+      if {[regexp {^setup_} $kind] && $edge ne ""} {
+        set move $setup
+      } elseif {[regexp {^hold_} $kind] && $edge ne ""} {
+        set move $hold
+      } elseif {[regexp {^(rising|falling)_edge$} $kind] && $output_edge ne ""} {
+        set move $delay
+      }
+      if {$move ne ""} {
+        set line "$head[join [lmap number [split $numbers ,] {format %.5f [expr {$number + $move}]}] ,]$tail"
+        dict set moved $pin $edge_moved 1
+      }
+    }
+    lappend output $line
+  }
+  dict for {name edges} $shifts {
+    dict for {edge moves} $edges {
+      if {([lindex $moves 0] > 0 || [lindex $moves 1] > 0 || [lindex $moves 2] != 0) && ![dict exists $moved $name $edge]} {
+        error "$raw_model: optimism of [join $moves /] ns at $name, $edge, but no arc to move"
+      }
+    }
+  }
+  set file [open $views_dir/${design}_$corner.lib.new w]
+  puts $file [join $output "\n"]
+  close $file
+  set file [open $report_dir/model_${corner}_correction.rpt w]
+  puts $file [join $table "\n"]
+  close $file
+  file rename -force $views_dir/${design}_$corner.lib.new $views_dir/${design}_$corner.lib
+  puts "wrote $views_dir/${design}_$corner.lib, [dict size $moved] ports moved"
+  exit
+}
+
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_corner.lib
 }
@@ -89,7 +254,8 @@ proc read_checked_sdc {file} {
   }
 }
 
-# Worst setup and hold slack at every data port, as a tab-separated table
+# Worst setup and hold slack at every data port, then the same for rising
+# and falling data, as a tab-separated table
 proc write_port_slacks {file} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -98,14 +264,17 @@ proc write_port_slacks {file} {
     }
   }
   set stream [open $file w]
-  puts $stream "# port\tdirection\tsetup_ns\thold_ns"
+  puts $stream "# port\tdirection\tsetup_ns\thold_ns\tsetup_rise_ns\tsetup_fall_ns\thold_rise_ns\thold_fall_ns"
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
       continue
     }
-    puts $stream [join [list $name [get_property $port direction] \
-      [get_property $port slack_max] [get_property $port slack_min]] "\t"]
+    set row [list $name [get_property $port direction]]
+    foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend row [get_property $port $property]
+    }
+    puts $stream [join $row "\t"]
   }
   close $stream
 }
@@ -209,8 +378,7 @@ if {$step eq "compare"} {
       if {$line eq "" || [string match "#*" $line]} {
         continue
       }
-      lassign [split $line "\t"] port direction setup hold
-      dict set table $port [list $setup $hold]
+      dict set table [lindex [split $line "\t"] 0] [lrange [split $line "\t"] 2 end]
     }
     close $stream
     lappend tables $table
@@ -218,7 +386,7 @@ if {$step eq "compare"} {
   lassign $tables netlist standalone
   set differences 0
   dict for {port slacks} $netlist {
-    foreach source $slacks figure [dict get $standalone $port] side {setup hold} {
+    foreach source $slacks figure [dict get $standalone $port] side {setup hold setup_rise setup_fall hold_rise hold_fall} {
       if {$source eq $figure} {
         continue
       }
@@ -247,8 +415,8 @@ if {$step eq "model"} {
   puts $file [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell }] "\n"]
   close $file
   read_checked_sdc $model_sdc
-  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib.new
-  file rename -force $views_dir/${design}_$corner.lib.new $views_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner $raw_model.new
+  file rename -force $raw_model.new $raw_model
   exit
 }
 
