@@ -33,8 +33,9 @@ check-power-sources: $(FLOW_BUILD)/2_2_pdn.odb
 FINAL_ODB ?= build/candytuft_mf/6_final.odb
 FINAL_SPEF ?=
 POWER_THREADS ?= 2
+POWER_OUT ?= build/power
 
-.PHONY: power-checks power-ratio gated-flops multiplier-toggles
+.PHONY: power-checks power-ratio trunk-split gated-flops multiplier-toggles
 
 power-checks: multiplier-toggles gated-flops power-ratio
 
@@ -44,9 +45,18 @@ multiplier-toggles:
 gated-flops:
 	$(PYTHON) scripts/gated_flops.py --odb $(FINAL_ODB) --log build/gated_flops/clock_sources.log
 
+# Without FINAL_SPEF the parasitics are estimated from placement, which lets
+# the check judge a clock tree before routing, for example with
+# FINAL_ODB=build/candytuft_mf/4_cts.odb POWER_OUT=build/power_cts.
 power-ratio:
 	$(PYTHON) scripts/power_ratio.py --odb $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
-	  --out build/power --threads $(POWER_THREADS)
+	  --out $(POWER_OUT) --threads $(POWER_THREADS)
+
+# Always-on trunk by unit and the estimate for coarse gates, replaying the
+# windows of the power-ratio run on the same database
+trunk-split:
+	$(PYTHON) scripts/trunk_split.py --odb $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
+	  --power $(POWER_OUT) --out build/trunk_split --threads $(POWER_THREADS)
 
 # Drop maps of a full sign-off run, for the run records
 .PHONY: ir-maps

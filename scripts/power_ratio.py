@@ -12,6 +12,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TARGETS = {"idle": 0.15, "quarter": 0.40}
+# This release aims lower, with coarse gates on the large units. The aims
+# are printed but do not decide the check.
+AIMS = {"idle": 0.09, "quarter": 0.33}
+CLOCK_PARTS = ("always-on trunk", "coarse gates", "unit trunks", "fine gates", "below fine gates", "SRAM branches")
 MIN_ANNOTATED = 0.75
 STDCELL_LIB = "lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
@@ -83,6 +87,47 @@ def read_report(path):
     return standard_cells, groups["Macro"], share
 
 
+CLOCK_LINE = re.compile(r"^clock (.+?)\s+(\d+) cells\s+(\S+) W$")
+
+
+def read_clock_split(path):
+    """Clock network power in watts and cell count for each part of the tree."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if "clock network" not in [line.strip() for line in lines]:
+        fail(f"{path}: no clock network split")
+    split = {}
+    clock = None
+    for line in lines:
+        line = line.strip()
+        match = GROUP_LINE.match(line)
+        if match and match.group(1) == "Clock":
+            clock = float(match.group(5))
+        if not line.startswith("clock ") or line == "clock network":
+            continue
+        match = CLOCK_LINE.match(line)
+        if not match:
+            fail(f"{path}: unparsed clock network line: {line}")
+        part = match.group(1).strip()
+        if part not in CLOCK_PARTS:
+            fail(f"{path}: unknown clock network part '{part}'")
+        if part in split:
+            fail(f"{path}: clock network part '{part}' given twice")
+        try:
+            split[part] = (float(match.group(3)), int(match.group(2)))
+        except ValueError:
+            fail(f"{path}: unparsed clock network line: {line}")
+    for part in CLOCK_PARTS:
+        if part not in split:
+            fail(f"{path}: no clock network line for the {part}")
+    # The walk must find every cell that report_power puts in its Clock group.
+    parts = sum(power for power, _ in split.values())
+    if clock is None or abs(parts - clock) > 1e-3 * max(clock, 1e-12):
+        fail(f"{path}: the clock network parts add up to {1e3 * parts:.3f} mW, not to the Clock group")
+    return split
+
+
 REPLAY_LINE = re.compile(r"^REPLAY window (\d+) to (\d+) ps, (\d+) events, (\d+) cycles compared, "
                          r"(\d+) mismatch\(es\), (\d+) same-instant edge\(s\)$")
 
@@ -118,6 +163,13 @@ def compare(report_dir):
     if full <= 0.0:
         fail("full-load standard-cell power is zero")
 
+    for name in ("idle", "quarter", "full"):
+        text = (report_dir / f"{name}.rpt").read_text()
+        database = re.search(r"^database (.+)$", text, flags=re.M)
+        parasitics = re.search(r"^parasitics (.+)$", text, flags=re.M)
+        print(f"{name}: database {database.group(1) if database else 'not recorded'}, "
+              f"parasitics {parasitics.group(1) if parasitics else 'not recorded'}")
+
     print(f"{'run':<8} {'cells mW':>10} {'macros mW':>10} {'annotated':>10} {'ratio':>7} {'target':>7}")
     failures = []
     for name in ("idle", "quarter", "full"):
@@ -131,14 +183,17 @@ def compare(report_dir):
             if ratio > target:
                 failures.append(f"{name} standard-cell power is {ratio:.3f} of full load, target {target:.2f}")
 
-    # clock network split, where the report has it
-    split_line = re.compile(r"^clock (trunk|gates|below gates|SRAM branches)\s+(\d+) cells\s+(\S+) W$")
-    for name in ("idle", "quarter", "full"):
-        parts = [split_line.match(line.strip()) for line in (report_dir / f"{name}.rpt").read_text().splitlines()]
-        parts = [part for part in parts if part]
-        if parts:
-            print(f"{name} clock network: " + ", ".join(
-                f"{part.group(1)} {1e3 * float(part.group(3)):.3f} mW ({part.group(2)} cells)" for part in parts))
+    aims = []
+    for name, aim in AIMS.items():
+        ratio = figures[name][0] / full
+        aims.append(f"{name} {ratio:.3f} against {aim:.2f} ({'within' if ratio <= aim else 'above'})")
+    print("AIM release power, not judged: " + ", ".join(aims))
+
+    # clock network split
+    splits = {name: read_clock_split(report_dir / f"{name}.rpt") for name in ("idle", "quarter", "full")}
+    print(f"{'clock network':<18}" + "".join(f" {name + ' mW':>11} {'cells':>6}" for name in splits))
+    for part in CLOCK_PARTS:
+        print(f"{part:<18}" + "".join(f" {1e3 * split[part][0]:>11.3f} {split[part][1]:>6}" for split in splits.values()))
 
     # netlist against RTL
     for name in ("idle", "quarter", "full"):

@@ -10,6 +10,7 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 }
 
 read_db $::env(POWER_ODB)
+puts "database [file normalize $::env(POWER_ODB)]"
 # The databases measured here hold a clock tree, so the clocks are
 # propagated: the clock wires then get their estimated capacitance, and the
 # clock pins their real slew, which sets the cells' internal power.
@@ -19,9 +20,11 @@ read_sdc $::env(POWER_SDC)
 # parasitics
 if {[info exists ::env(POWER_SPEF)]} {
   read_spef $::env(POWER_SPEF)
+  puts "parasitics [file normalize $::env(POWER_SPEF)]"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
+  puts "parasitics estimated from placement"
 }
 
 # activity
@@ -31,12 +34,20 @@ report_activity_annotation
 report_power -digits 6
 
 # clock network split
-# The tree is walked from the clock ports: cells up to the clock gates are
-# the trunk, cells behind a gate are below the gates, and the buffers that
-# feed the SRAM clock pins form the SRAM branches.
+# The tree is walked from the clock ports. Buffers up to the first gate are
+# the always-on trunk, buffers between a coarse gate and the fine gates are
+# unit trunks, and the cells behind a fine gate are below the fine gates.
+# A coarse gate is a gate whose instance path contains coarse_gate. The
+# buffers that feed the SRAM clock pins, and all below them, form the SRAM
+# branches wherever they hang.
 set block [ord::get_db_block]
-set clock_power [dict create trunk 0.0 gates 0.0 "below gates" 0.0 "SRAM branches" 0.0]
-set clock_cells [dict create trunk 0 gates 0 "below gates" 0 "SRAM branches" 0]
+set clock_parts {"always-on trunk" "coarse gates" "unit trunks" "fine gates" "below fine gates" "SRAM branches"}
+set clock_power [dict create]
+set clock_cells [dict create]
+foreach part $clock_parts {
+  dict set clock_power $part 0.0
+  dict set clock_cells $part 0
+}
 set visited [dict create]
 
 proc add_clock_power {inst part} {
@@ -59,8 +70,13 @@ proc walk_clock {net part} {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_slgcp_1"} {
-      add_clock_power $inst gates
-      walk_clock [[$inst findITerm GCLK] getNet] "below gates"
+      if {[string match *coarse_gate* [$inst getName]]} {
+        add_clock_power $inst "coarse gates"
+        walk_clock [[$inst findITerm GCLK] getNet] "unit trunks"
+      } else {
+        add_clock_power $inst "fine gates"
+        walk_clock [[$inst findITerm GCLK] getNet] "below fine gates"
+      }
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set branch [expr {[string match *_clock_buffer [$inst getName]] ? "SRAM branches" : $part}]
       add_clock_power $inst $branch
@@ -70,9 +86,9 @@ proc walk_clock {net part} {
 }
 
 foreach port {clk cpu_clk} {
-  walk_clock [[$block findBTerm $port] getNet] trunk
+  walk_clock [[$block findBTerm $port] getNet] "always-on trunk"
 }
 puts "clock network"
-dict for {part power} $clock_power {
-  puts [format "clock %-14s %6d cells %12.6e W" $part [dict get $clock_cells $part] $power]
+foreach part $clock_parts {
+  puts [format "clock %-17s %6d cells %12.6e W" $part [dict get $clock_cells $part] [dict get $clock_power $part]]
 }

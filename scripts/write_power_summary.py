@@ -2,6 +2,7 @@
 """Collects the power-ratio and gated-flops results of the final database into the hand-off views."""
 
 import argparse
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -42,6 +43,7 @@ def main():
     # power at the typical corner, read with the check's own parser
     figures = {name: power_ratio.read_report(args.power / f"{name}.rpt") for name in RUNS}
     replays = {name: power_ratio.read_replay(args.power / f"{name}_replay.log") for name in RUNS}
+    splits = {name: power_ratio.read_clock_split(args.power / f"{name}.rpt") for name in RUNS}
     full = figures["full"][0]
     if full <= 0.0:
         fail("full-load standard-cell power is zero")
@@ -55,7 +57,14 @@ def main():
         shutil.copy(args.power / f"{name}.rpt", args.out / f"{name}.rpt")
     shutil.copy(args.gated_flops, args.out / "gated_flops.log")
 
-    if args.spef:
+    recorded = {re.search(r"^parasitics (.+)$", (args.power / f"{name}.rpt").read_text(), flags=re.M)
+                for name in RUNS}
+    recorded = {match.group(1) if match else None for match in recorded}
+    if len(recorded) > 1:
+        fail(f"the power reports in {args.power} do not name the same parasitics")
+    if None not in recorded:
+        parasitics = f"{recorded.pop()}, as recorded in the power reports"
+    elif args.spef:
         parasitics = f"{args.spef}, as given to this run (the power reports do not record it)"
     else:
         parasitics = "not given to this run, and the power reports do not record it"
@@ -76,6 +85,12 @@ def main():
         compared, mismatches = replays[name]
         lines.append(f"{name:<8} {1e3 * cells:>9.3f} {1e3 * macros:>10.3f} {100 * annotated:>9.1f}% {ratio:>8.3f} "
                      f"{target_text:>7} {result:>7} {compared:>9} {mismatches:>10}")
+    aims = [f"{name} {figures[name][0] / full:.3f} against {aim:.2f}" for name, aim in power_ratio.AIMS.items()]
+    lines += ["", "Release aims, which do not decide the check: " + ", ".join(aims) + ".", "",
+              f"{'clock network':<18}" + "".join(f" {name + ' mW':>11} {'cells':>6}" for name in RUNS)]
+    for part in power_ratio.CLOCK_PARTS:
+        lines.append(f"{part:<18}" + "".join(f" {1e3 * splits[name][part][0]:>11.3f} {splits[name][part][1]:>6}"
+                                             for name in RUNS))
     target_share = gated_flops.TARGET_SHARE
     lines += [
         "",

@@ -1,4 +1,5 @@
-"""The power ratio stage fails reports over target, replays that differ from the RTL and files it cannot read."""
+"""The power ratio stage fails reports over target, replays that differ from the RTL, clock splits that do not
+add up and files it cannot read."""
 
 import subprocess
 import sys
@@ -23,6 +24,20 @@ def test_ratios_over_target_fail():
     assert "FAIL power ratio: quarter standard-cell power is 0.450 of full load, target 0.40" in output
 
 
+def test_old_clock_split_fails():
+    code, output = run_ratio(CASES / "power_ratio_old_split")
+    assert code == 1, output
+    assert "unknown clock network part 'trunk'" in output
+    assert "PASS" not in output
+
+
+def test_clock_split_short_of_clock_group_fails():
+    code, output = run_ratio(CASES / "power_ratio_split_sum")
+    assert code == 1, output
+    assert "full.rpt: the clock network parts add up to 1.100 mW, not to the Clock group" in output
+    assert "PASS" not in output
+
+
 def test_report_without_total_fails():
     code, output = run_ratio(CASES / "power_ratio_truncated")
     assert code == 1
@@ -35,12 +50,26 @@ def test_missing_reports_fail(tmp_path):
     assert "is missing" in output
 
 
-def write_report(path, sequential, combinational, clock, macro):
+CLOCK_PARTS = ("always-on trunk", "coarse gates", "unit trunks", "fine gates", "below fine gates", "SRAM branches")
+
+
+def write_report(path, sequential, combinational, clock, macro, split=None):
     total = sequential + combinational + clock + macro
     lines = ["vcd           1000", "unannotated      0"]
     for group, power in (("Sequential", sequential), ("Combinational", combinational), ("Clock", clock),
                          ("Macro", macro), ("Pad", 0.0), ("Total", total)):
         lines.append(f"{group:<20} {power:.6e} 0.000000e+00 0.000000e+00 {power:.6e} {100 * power / total:5.1f}%")
+
+    # clock split, by default all of it in the always-on trunk
+    if split is None:
+        split = {"always-on trunk": (40, clock)}
+    lines.append("clock network")
+    for part in CLOCK_PARTS:
+        if part in split:
+            cells, power = split[part]
+            lines.append(f"clock {part:<17} {cells:6d} cells {power:12.6e} W")
+        elif part not in split.get("left out", ()):
+            lines.append(f"clock {part:<17} {0:6d} cells {0.0:12.6e} W")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -59,6 +88,31 @@ def test_clean_run_passes(tmp_path):
     code, output = run_ratio(tmp_path)
     assert code == 0, output
     assert "PASS power ratio" in output
+
+
+def test_clock_split_and_aims_printed(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0, "full": 0})
+    write_report(tmp_path / "idle.rpt", 1.0e-3, 0.3e-3, 0.1e-3, 1e-6,
+                 {"always-on trunk": (30, 0.06e-3), "coarse gates": (5, 0.01e-3), "fine gates": (20, 0.02e-3),
+                  "SRAM branches": (8, 0.01e-3)})
+    code, output = run_ratio(tmp_path)
+    assert code == 0, output
+    assert "AIM release power, not judged: idle 0.073 against 0.09 (within), quarter 0.333 against 0.33 (above)" \
+        in output
+    assert "always-on trunk          0.060     30       0.400     40       0.800     40" in output
+    assert "coarse gates             0.010      5       0.000      0       0.000      0" in output
+    assert "unit trunks              0.000      0       0.000      0       0.000      0" in output
+    assert "below fine gates         0.000      0" in output
+    assert "PASS power ratio" in output
+
+
+def test_missing_clock_part_fails(tmp_path):
+    write_run(tmp_path, {"idle": 0, "quarter": 0, "full": 0})
+    write_report(tmp_path / "quarter.rpt", 4.0e-3, 2.0e-3, 0.4e-3, 1e-3,
+                 {"always-on trunk": (40, 0.4e-3), "left out": ("unit trunks",)})
+    code, output = run_ratio(tmp_path)
+    assert code == 1, output
+    assert "quarter.rpt: no clock network line for the unit trunks" in output
 
 
 def test_replay_mismatch_fails(tmp_path):
