@@ -158,3 +158,112 @@ Second round
        REPLICA_ADDR is written again, shown by STATUS.ADDRESS_LOST.
      - ``core_reset``: a replica write in flight across the reset, then the
        banks read back.
+
+Coarse clock gates
+------------------
+
+The plan of the coarse unit clock gates (release 1.3) was read against the
+requirements, the specification and the r18 run record before the RTL was
+written, and the change itself was read afterwards by a reader who had no
+part in it. The first five rows are from the plan, the rest from the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Pairing's last word is accepted on the edge that clears its busy
+       state and sets ``free_valid``. A gate enabled from busy alone is then
+       shut, ``free_valid`` never falls and the slot is freed in every
+       cycle. The detector's ``lists_complete`` deadlocks the next block the
+       same way.
+     - high
+     - A coarse gate is open in every cycle in which any flop below it
+       would change: busy, every pulse and hand-off flag that still needs
+       an edge, and the valid flags of downstream registers on the same
+       gate.
+     - The coarse gate proof for every gate, which fails with
+       ``product_done_valid`` or ``partial_valid`` taken out, and the
+       closed-gate assertion of each unit in every bench cycle.
+   * - The detector waits for pairing's done pulse with its own state idle,
+       and an engine is started by another unit. A gate enabled from the
+       unit's own state misses both, and the block hangs.
+     - high
+     - Each enable also takes the completion pulses and starts that the
+       unit reacts to while idle. Replica access, the input buffer's
+       capture side, the synchronizers, the SRAM wrappers' pin flops and the
+       register file stay on the root.
+     - The same proof and assertions, and the bench's ``workload`` and
+       ``replica_switch`` runs.
+   * - The bench is locked and the equivalence check compares the netlist
+       with the same RTL, so a wrong enable passes both.
+     - high
+     - An own proof per coarse gate and an assertion per unit. A surviving
+       mutant in a coarse enable is run against the proof.
+     - The proof fails on both patched enables in ``tests/``, and the
+       bench stops on the forward engine's assertion with one of them.
+       Mutant 0 of the draw (``partial_valid`` out of the detector's
+       enable) survives the bench and fails the proof.
+   * - With the control flops on the root, about 0.8 mW stays on outside
+       the tree and the 9% idle aim needs half the trunk below the coarse
+       gates.
+     - medium
+     - The units' own control flops go below their coarse gate. The trunk
+       is split by unit on the r18 database before the RTL is written.
+     - ``make trunk-split`` on r18, and the power check on the routed
+       netlist of the run of record.
+   * - A second gate in series adds insertion delay, bringing it back costs
+       always-on buffers, and the SRAM clocks must keep their lead.
+     - medium
+     - Power first, then insertion no later than r18's. The buffers from
+       the pin to the coarse gates keep their size, and a macro whose tap
+       is too early gets delay cells ahead of its clock buffer.
+     - The clock-stage and final summaries: insertion by stage, each coarse
+       gate's delay, slew and enable timing, and the SRAM clock table.
+   * - A coarse enable is decoded from flops of other units across the die
+       (``down_start`` from the inverse engine to the forward engine's
+       gate, ``product_start`` from the detector through both engines), and
+       the coarse gate's clock arrives about 2.3 ns before the registers'.
+       The forward gate's enable had 0.72 ns of setup slack at the clock
+       stage.
+     - medium
+     - None in the RTL. The paths are timed and repaired like any other,
+       and the sign-off slack check covers them.
+     - Enable setup and hold at every coarse gate in the clock-stage and
+       final summaries, and the sign-off slack check of the run of record.
+   * - The proof accepted an enable fed by an input port (pairing's enable
+       with ``m_axis_tready`` added passed), and so would the assertion.
+     - medium
+     - The proof fails a gate whose GATE or SCE pin an input other than the
+       clocks, resets and ``scan_en`` reaches through logic alone.
+     - ``tests/cases/coarse_gate_port_enable``: the proof fails and names
+       ``m_axis_tready``.
+   * - The power plan listed too few always-on flops and enable terms, and
+       gave a cycle count without its source.
+     - low
+     - The specification lists the input buffer's count, pointers and
+       block start, ``forward_idle`` and ``load_abort``, and derives the
+       forward engine's closed cycles from the up sweep.
+     - Specification, Power plan.
+   * - The loader's abort and last bits moved into the fine-gated stage
+       registers and lost their reset.
+     - low
+     - None needed: every reader qualifies them with the stage valid bit,
+       which keeps its reset.
+     - The four-state check and the ``core_reset`` run.
+   * - ``scan_en`` at the SCE pin of a coarse gate is held by case analysis
+       in both modes, so it is not timed, as on the fine gates.
+     - low
+     - None, as on the fine gates. In ``shift`` both gates in series are
+       held open by ``scan_en``.
+     - Not covered by a check. Listed as open in the README.
+
+The reader found nothing wrong on the first and last active edges, the
+wake-ups, the resets, a unit woken while ``m_axis`` is held back, register
+writes while a gate is closed (the units read only per-slot copies taken
+on the root), the waveform switch, scan shift through two gates, or the
+block interval and latency (5,531 and 7,430 cycles, unchanged).

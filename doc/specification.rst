@@ -476,21 +476,99 @@ Power plan
 
 Every register bank of more than a few bits sits behind an RTL clock gate
 (``mf_clock_gate``, a wrapper around sg13g2_slgcp_1 with ``scan_en`` on SCE),
-enabled by the valid bit of the stage before it. In idle only the capture
-register, the synchronizers and a few control flops are clocked, so idle power
-is the clock trunk up to the gates plus leakage. We expect about 97% of flops
-behind gates, against the target of 92%.
+enabled by the valid bit of the stage before it. Above these fine gates,
+each large unit has one coarse gate (``coarse_gate``) at the head of its
+clock branch, so that in idle neither the unit's trunk nor its control
+flops are clocked. The tree from the ``clk`` pin is then:
 
-The clock tree keeps the part that toggles in idle small: the delay that
-balances a gated branch sits behind its gate, so it stops with the branch.
-The always-on buffers above the gates are downsized, from the leaves up,
-to the smallest size that keeps the clock slew at their loads within
-0.12 ns at the slow corner, before the branches are balanced. The tree
-builder's own choice of 8x and 16x buffers at every level kept idle power
-at 15.4% of full load (run r16), and the downsized trunk gives 13.6%
-(run r18) at about 1.1 ns more insertion delay.
-The control flops outside the gates are balanced by a delay cell ahead of
-their leaf buffer. They cannot be left early: in ``shift`` the reset
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Clocked
+   * - Root
+     - always-on buffers from the pin to the coarse gates, the always-on
+       flops and the SRAM clock buffers
+     - every cycle
+   * - Coarse gates
+     - forward engine, inverse engine, detector, loader, and pairing with
+       the output slice
+     - every cycle at their input, while the unit is busy at their output
+   * - Unit trunks
+     - buffers from a coarse gate to the unit's fine gates and control flops
+     - while the unit is busy
+   * - Fine gates
+     - one per register bank
+     - while the unit is busy, at their output only for a valid operation
+   * - Leaves
+     - buffers and balance cells behind a fine gate
+     - for a valid operation only
+
+A coarse gate is open in every cycle in which a flop below it could change,
+so its enable is the OR of the unit's busy state and of every signal that
+its next-state logic reacts to while it is idle: its own pulses and hand-off
+flags that still need an edge (pairing's ``free_valid``, the forward
+engine's ``product_done_valid``), wake-ups from other units (``load_valid``
+and ``load_abort``, ``product_start``, ``down_start``, ``lag_valid``,
+``pair_start``, pairing's done pulse to the detector), the input FIFO's
+non-empty flag with ``forward_idle`` for the loader, and the output slice's
+two valid flags for pairing, which keep the gate open while ``m_axis`` holds
+a word back. Every term is a flop output or a decode of flop outputs. Most
+are flops of the unit itself or of its neighbour, but ``product_start`` and
+``down_start`` decode the states of two or three units, and these set the
+shortest enable paths (see the run records). A few
+terms, such as the pipeline valids of an idle engine, are low in every state
+the design reaches. We keep them so that the enable holds from any state,
+which lets one-cycle proofs settle it. Every fine enable below a coarse gate
+is low whenever the coarse enable is low.
+
+The forward engine counts LOAD, FLUSH, READ, DRAIN and DOWN_READ as busy, so
+its gate is closed while it waits for the inverse engine and during the up
+sweep, whose nine passes take about 2,376 of the 5,531 cycles of each block
+at full load. Both engines take
+``product_start`` into their enables, so they open on the same edge of the
+product pass.
+
+These flops stay on the root, because they must see every edge or are too
+few to pay for a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Reason
+   * - Input buffer capture register, FIFO count and pointers, block
+       start and ``s_axis_tready`` (46 flops; the FIFO entries sit behind
+       fine gates)
+     - a beat can arrive in any cycle, and its enable cannot come from
+       ``s_axis_tvalid`` in the same cycle
+   * - Synchronizers and reset synchronizers
+     - they sample asynchronous inputs in every cycle
+   * - SRAM wrapper pin flops
+     - their clock branch leads the registers to meet the SRAM read path,
+       and they are gated by their own fine gates
+   * - Register file (``mf_reg_core``, ``mf_reg_cpu``)
+     - the register port and the slot bookkeeping act in any cycle, behind
+       fine gates of their own
+   * - Replica access
+     - 9 flops and no fine gate, less than a coarse gate and its enable cost
+
+Each unit asserts on the free-running clock that with its coarse enable and
+``scan_en`` low, every fine enable below is low and every flop clocked
+directly by the gate keeps its value. The twelve bench runs check this in
+every cycle, and the coarse gate proof (``make coarse-gate-proof``) checks
+the same property one cycle deep from any state for every flop that it finds
+below each gate in the flattened RTL.
+
+The clock tree keeps the part that toggles in idle small. The delay that
+balances a gated branch sits behind its fine gate, so it stops with the
+branch, and a coarse gate's own registers are balanced net by net behind it.
+The always-on buffers from the pin to the coarse gates are downsized, from
+the leaves up, to the smallest size that keeps the clock slew at their
+loads within 0.12 ns at the slow corner, before the branches are balanced.
+The control flops outside the fine gates are balanced by a delay cell ahead
+of their leaf buffer. They cannot be left early: in ``shift`` the reset
 bypass puts every one of them on a path from a port, and the port-skew limit
 holds such registers within 1.2 ns of the mean arrival (run r11 left them up
 to 1.5 ns early).
@@ -577,7 +655,9 @@ LEF outlines) 53% utilization needs a core of 3.108 mm², which gives this
 The layout runs size the core from the synthesized area instead, which gives
 2,117.76 × 1,402.38 µm (55.5% used at placement), inside this outline. After
 freeze an RTL change needs a reason from a report, a review or a failing
-test, and its commit gives it.
+test, and its commit gives it. The one such change so far adds the coarse
+clock gates of the Power plan, for the idle clock split of run r18, in which
+the always-on trunk was 2.67 of the 4.08 mW of idle power.
 
 Power grid
 ~~~~~~~~~~

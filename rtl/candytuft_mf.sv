@@ -171,6 +171,9 @@ module candytuft_mf #(
   logic [63:0]                word_data;
   logic                       word_last;
   logic                       word_ready;
+  logic                       slice_clk;
+  logic                       slice_clk_enable;
+  logic                       slice_spare_valid;
 
   // Chains are stitched in the layout.
   assign scan_out = 8'd0;
@@ -528,31 +531,37 @@ module candytuft_mf #(
   mf_pairing #(
     .PEAK_DEPTH (PEAK_DEPTH)
   ) u_pairing (
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .test_enable   (scan_en),
-    .pair_start    (pair_start),
-    .pair_slot     (pair_slot),
-    .up_valid      (up_valid),
-    .up_lag        (up_lag),
-    .down_valid    (down_valid),
-    .down_lag      (down_lag),
-    .slot_waveform (slot_waveform),
-    .slot_window   (slot_window),
-    .slot_scale    (slot_scale),
-    .slot_beam     (slot_beam),
-    .word_valid    (word_valid),
-    .word_data     (word_data),
-    .word_last     (word_last),
-    .word_ready    (word_ready),
-    .free_valid    (free_valid),
-    .free_slot     (free_slot)
+    .clk                (clk),
+    .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
+    .pair_start         (pair_start),
+    .pair_slot          (pair_slot),
+    .up_valid           (up_valid),
+    .up_lag             (up_lag),
+    .down_valid         (down_valid),
+    .down_lag           (down_lag),
+    .slot_waveform      (slot_waveform),
+    .slot_window        (slot_window),
+    .slot_scale         (slot_scale),
+    .slot_beam          (slot_beam),
+    .word_valid         (word_valid),
+    .word_data          (word_data),
+    .word_last          (word_last),
+    .word_ready         (word_ready),
+    .free_valid         (free_valid),
+    .free_slot          (free_slot),
+    .slice_clk          (slice_clk),
+    .slice_clk_enable   (slice_clk_enable),
+    .slice_output_valid (m_axis_tvalid),
+    .slice_spare_valid  (slice_spare_valid)
   );
 
   mf_output_slice u_output_slice (
-    .clk           (clk),
+    .clk           (slice_clk),
     .rst_n         (core_reset_n),
     .test_enable   (scan_en),
+    .free_clk      (clk),
+    .coarse_enable (slice_clk_enable),
     .in_valid      (word_valid),
     .in_data       (word_data),
     .in_last       (word_last),
@@ -560,7 +569,8 @@ module candytuft_mf #(
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready)
+    .m_axis_tready (m_axis_tready),
+    .spare_valid   (slice_spare_valid)
   );
 
 endmodule

@@ -19,6 +19,7 @@ module mf_butterfly (
   input  logic [15:0] cosine,
   input  logic [15:0] sine,
   output logic        busy,
+  output logic        steady,
   output logic        out_valid,
   output logic [31:0] upper_out,
   output logic [31:0] lower_out
@@ -248,6 +249,20 @@ module mf_butterfly (
   end
 
   // stage valids
+  logic operand_valid_next;
+  logic partial_valid_next;
+  logic product_valid_next;
+  logic sum_valid_next;
+  logic out_valid_next;
+
+  always_comb begin
+    operand_valid_next = in_valid;
+    partial_valid_next = operand_valid;
+    product_valid_next = partial_valid;
+    sum_valid_next     = product_valid;
+    out_valid_next     = sum_valid;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -256,14 +271,19 @@ module mf_butterfly (
       sum_valid     <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
-      operand_valid <= in_valid;
-      partial_valid <= operand_valid;
-      product_valid <= partial_valid;
-      sum_valid     <= product_valid;
-      out_valid     <= sum_valid;
+      operand_valid <= operand_valid_next;
+      partial_valid <= partial_valid_next;
+      product_valid <= product_valid_next;
+      sum_valid     <= sum_valid_next;
+      out_valid     <= out_valid_next;
     end
   end
 
   assign busy = operand_valid | partial_valid | product_valid | sum_valid;
+
+  // for the engine's coarse gate check
+  assign steady = operand_valid_next == operand_valid && partial_valid_next == partial_valid
+               && product_valid_next == product_valid && sum_valid_next == sum_valid
+               && out_valid_next == out_valid;
 
 endmodule

@@ -8,14 +8,17 @@ module mf_class_tracker (
   input  logic        include_lower,
   input  logic [31:0] upper,
   input  logic [31:0] lower,
-  output logic [1:0]  pass_class
+  output logic [1:0]  pass_class,
+  output logic        steady
 );
 
   logic signed [15:0] parts [4];
   logic [3:0]         over_half;
   logic [3:0]         over_quarter;
   logic               half_seen;
+  logic               half_seen_next;
   logic               quarter_seen;
+  logic               quarter_seen_next;
 
   assign parts[0] = upper[15:0];
   assign parts[1] = upper[31:16];
@@ -38,19 +41,31 @@ module mf_class_tracker (
     end
   end
 
+  always_comb begin
+    half_seen_next    = half_seen;
+    quarter_seen_next = quarter_seen;
+    if (clear) begin
+      half_seen_next    = 1'b0;
+      quarter_seen_next = 1'b0;
+    end else if (sample) begin
+      half_seen_next    = half_seen | (|over_half);
+      quarter_seen_next = quarter_seen | (|over_quarter);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_seen    <= 1'b0;
       quarter_seen <= 1'b0;
-    end else if (clear) begin
-      half_seen    <= 1'b0;
-      quarter_seen <= 1'b0;
-    end else if (sample) begin
-      half_seen    <= half_seen | (|over_half);
-      quarter_seen <= quarter_seen | (|over_quarter);
+    end else begin
+      half_seen    <= half_seen_next;
+      quarter_seen <= quarter_seen_next;
     end
   end
 
   assign pass_class = half_seen ? 2'd2 : (quarter_seen ? 2'd1 : 2'd0);
+
+  // for the engine's coarse gate check
+  assign steady = half_seen_next == half_seen && quarter_seen_next == quarter_seen;
 
 endmodule

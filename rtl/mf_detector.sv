@@ -36,8 +36,33 @@ module mf_detector #(
 
   localparam logic [8:0] LAST_LAG = 9'd274;
 
+  // unit clock
+  // Pairing's done pulse is a term of its own, because backend_idle waits
+  // for it long after the lag pipeline has drained.
+  logic coarse_enable;
+  logic unit_clk;
+  logic operand_valid;
+  logic partial_valid;
+  logic magnitude_valid;
+  logic candidate_up;
+  logic candidate_down;
+  logic clear_up;
+  logic clear_down;
+  logic lists_complete;
+
+  assign coarse_enable = lag_valid | operand_valid | partial_valid | magnitude_valid
+                       | candidate_up | candidate_down | clear_up | clear_down
+                       | lists_complete | pair_start | pairing_done;
+
+  mf_clock_gate coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // operand registers
-  logic               operand_valid;
+  logic               next_operand_valid;
   logic signed [15:0] operand_re;
   logic signed [15:0] operand_im;
   logic [8:0]         operand_index;
@@ -46,16 +71,18 @@ module mf_detector #(
   logic [1:0]         operand_slot;
   logic               operand_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign next_operand_valid = lag_valid;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= lag_valid;
+      operand_valid <= next_operand_valid;
     end
   end
 
   mf_clock_gate operand_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (lag_valid),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
@@ -73,7 +100,7 @@ module mf_detector #(
   // partial products
   // With re = h*256 + l (h signed high byte, l unsigned low byte) the square
   // is h*h*2^16 + h*l*2^9 + l*l, so every product is only 8 by 8 bits.
-  logic               partial_valid;
+  logic               next_partial_valid;
   logic [14:0]        partial_re_high;
   logic signed [15:0] partial_re_cross;
   logic [15:0]        partial_re_low;
@@ -93,16 +120,18 @@ module mf_detector #(
   assign im_high = operand_im[15:8];
   assign im_low  = {1'b0, operand_im[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign next_partial_valid = operand_valid;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= operand_valid;
+      partial_valid <= next_partial_valid;
     end
   end
 
   mf_clock_gate partial_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (operand_valid),
     .test_enable (test_enable),
     .gated_clk   (partial_clk)
@@ -122,7 +151,7 @@ module mf_detector #(
   // magnitude
   // The cross terms are signed, so the sum is formed modulo 2^32. The true
   // result lies in 0 to 2^31 and comes out exact.
-  logic        magnitude_valid;
+  logic        next_magnitude_valid;
   logic [31:0] magnitude;
   logic [31:0] next_magnitude;
   logic [8:0]  magnitude_index;
@@ -136,16 +165,18 @@ module mf_detector #(
                         + {16'd0, partial_re_low}
                         + {16'd0, partial_im_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign next_magnitude_valid = partial_valid;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
     end else begin
-      magnitude_valid <= partial_valid;
+      magnitude_valid <= next_magnitude_valid;
     end
   end
 
   mf_clock_gate magnitude_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (partial_valid),
     .test_enable (test_enable),
     .gated_clk   (magnitude_clk)
@@ -167,7 +198,7 @@ module mf_detector #(
   assign shift_first = operand_valid && operand_index == 9'd0;
 
   mf_clock_gate shift_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (shift_first),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
@@ -211,7 +242,7 @@ module mf_detector #(
   end
 
   mf_clock_gate threshold_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (threshold_first),
     .test_enable (test_enable),
     .gated_clk   (threshold_clk)
@@ -237,7 +268,7 @@ module mf_detector #(
                 && !unreachable;
 
   mf_clock_gate window_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (magnitude_valid),
     .test_enable (test_enable),
     .gated_clk   (window_clk)
@@ -253,13 +284,23 @@ module mf_detector #(
   // list control
   // The judged lag has moved into the previous slot of the window by the time
   // it is inserted.
-  logic candidate_up;
-  logic candidate_down;
-  logic clear_up;
-  logic clear_down;
-  logic lists_complete;
+  logic next_candidate_up;
+  logic next_candidate_down;
+  logic next_clear_up;
+  logic next_clear_down;
+  logic next_lists_complete;
+  logic next_pair_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_candidate_up   = magnitude_valid && !magnitude_sweep && is_peak;
+    next_candidate_down = magnitude_valid && magnitude_sweep && is_peak;
+    next_clear_up       = magnitude_valid && !magnitude_sweep && magnitude_index == 9'd0;
+    next_clear_down     = magnitude_valid && magnitude_sweep && magnitude_index == 9'd0;
+    next_lists_complete = magnitude_valid && magnitude_sweep && magnitude_index == LAST_LAG;
+    next_pair_start     = lists_complete;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_up   <= 1'b0;
       candidate_down <= 1'b0;
@@ -268,12 +309,12 @@ module mf_detector #(
       lists_complete <= 1'b0;
       pair_start     <= 1'b0;
     end else begin
-      candidate_up   <= magnitude_valid && !magnitude_sweep && is_peak;
-      candidate_down <= magnitude_valid && magnitude_sweep && is_peak;
-      clear_up       <= magnitude_valid && !magnitude_sweep && magnitude_index == 9'd0;
-      clear_down     <= magnitude_valid && magnitude_sweep && magnitude_index == 9'd0;
-      lists_complete <= magnitude_valid && magnitude_sweep && magnitude_index == LAST_LAG;
-      pair_start     <= lists_complete;
+      candidate_up   <= next_candidate_up;
+      candidate_down <= next_candidate_down;
+      clear_up       <= next_clear_up;
+      clear_down     <= next_clear_down;
+      lists_complete <= next_lists_complete;
+      pair_start     <= next_pair_start;
     end
   end
 
@@ -282,9 +323,11 @@ module mf_detector #(
   mf_peak_list #(
     .DEPTH (PEAK_DEPTH)
   ) up_list (
-    .clk              (clk),
+    .clk              (unit_clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
+    .free_clk         (clk),
+    .coarse_enable    (coarse_enable),
     .clear            (clear_up),
     .insert_valid     (candidate_up),
     .insert_lag       (previous_lag),
@@ -296,9 +339,11 @@ module mf_detector #(
   mf_peak_list #(
     .DEPTH (PEAK_DEPTH)
   ) down_list (
-    .clk              (clk),
+    .clk              (unit_clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
+    .free_clk         (clk),
+    .coarse_enable    (coarse_enable),
     .clear            (clear_down),
     .insert_valid     (candidate_down),
     .insert_lag       (previous_lag),
@@ -308,13 +353,22 @@ module mf_detector #(
   );
 
   // block interlock
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_backend_idle;
+
+  always_comb begin
+    next_backend_idle = backend_idle;
+    if (lag_valid && !lag_sweep && lag_index == 9'd0) begin
+      next_backend_idle = 1'b0;
+    end else if (pairing_done) begin
+      next_backend_idle = 1'b1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       backend_idle <= 1'b1;
-    end else if (lag_valid && !lag_sweep && lag_index == 9'd0) begin
-      backend_idle <= 1'b0;
-    end else if (pairing_done) begin
-      backend_idle <= 1'b1;
+    end else begin
+      backend_idle <= next_backend_idle;
     end
   end
 
@@ -322,5 +376,15 @@ module mf_detector #(
   // wait for backend_idle.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(lag_valid && !lag_sweep && lag_index == 9'd0 && !backend_idle));
+
+  // closed coarse gate
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      (!lag_valid && !operand_valid && !partial_valid && !shift_first && !threshold_first && !magnitude_valid
+       && {next_operand_valid, next_partial_valid, next_magnitude_valid}
+          == {operand_valid, partial_valid, magnitude_valid}
+       && {next_candidate_up, next_candidate_down, next_clear_up, next_clear_down, next_lists_complete, next_pair_start}
+          == {candidate_up, candidate_down, clear_up, clear_down, lists_complete, pair_start}
+       && next_backend_idle == backend_idle));
 
 endmodule

@@ -69,9 +69,14 @@ module mf_forward_engine (
   state_t      state;
   state_t      state_next;
   logic        product_phase;
+  logic        product_phase_next;
   logic [3:0]  pass_number;
+  logic [3:0]  pass_number_next;
   logic [1:0]  slot;
+  logic [1:0]  slot_next;
   logic [1:0]  shift;
+  logic [1:0]  shift_next;
+  logic        product_done_valid_next;
   logic [5:0]  exponent;
   logic [1:0]  pass_class;
 
@@ -86,8 +91,12 @@ module mf_forward_engine (
   logic        pipeline_empty;
 
   logic [2:0]  read_valid;
+  logic [2:0]  read_valid_next;
   logic        load_stage_valid;
+  logic        load_stage_valid_next;
   logic        butterfly_busy;
+  logic        butterfly_steady;
+  logic        class_steady;
   logic        result_valid;
   logic [31:0] result_upper;
   logic [31:0] result_lower;
@@ -99,6 +108,26 @@ module mf_forward_engine (
   assign pass_begin      = issue_butterfly && read_count == 9'd0;
   assign drained         = !(|read_valid) && !load_stage_valid && !butterfly_busy;
   assign pipeline_empty  = drained && !result_valid;
+
+  // coarse gate
+  // WAIT_PRODUCT and HOLD count as idle, because the engine only waits there
+  // with its pipeline empty. The gate opens again on product_start and
+  // down_start, the same terms that end the wait. product_done_valid rises on
+  // the edge into HOLD and keeps the gate open for the edge on which it falls.
+  logic coarse_enable;
+  logic unit_clk;
+  logic engine_busy;
+
+  assign engine_busy   = !(state == IDLE || state == WAIT_PRODUCT || state == HOLD);
+  assign coarse_enable = engine_busy || load_valid || load_abort || product_start || down_start
+                      || product_done_valid || !pipeline_empty;
+
+  mf_clock_gate coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
 
   // control
   always_comb begin
@@ -157,7 +186,32 @@ module mf_forward_engine (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    product_phase_next      = product_phase;
+    pass_number_next        = pass_number;
+    slot_next               = slot;
+    shift_next              = shift;
+    product_done_valid_next = state == DRAIN && drained && product_phase;
+    if (load_first) begin
+      slot_next        = load_slot;
+      pass_number_next = 4'd0;
+      shift_next       = 2'd2;
+    end
+    if (state == DRAIN && drained && !product_phase && pass_number != 4'd8) begin
+      pass_number_next = pass_number + 4'd1;
+    end
+    if (product_start) begin
+      product_phase_next = 1'b1;
+    end
+    if (state == DRAIN && drained && product_phase) begin
+      product_phase_next = 1'b0;
+    end
+    if (pass_begin) begin
+      shift_next = pass_class;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= IDLE;
       product_phase      <= 1'b0;
@@ -167,35 +221,25 @@ module mf_forward_engine (
       product_done_valid <= 1'b0;
     end else begin
       state              <= state_next;
-      product_done_valid <= state == DRAIN && drained && product_phase;
-      if (load_first) begin
-        slot        <= load_slot;
-        pass_number <= 4'd0;
-        shift       <= 2'd2;
-      end
-      if (state == DRAIN && drained && !product_phase && pass_number != 4'd8) begin
-        pass_number <= pass_number + 4'd1;
-      end
-      if (product_start) begin
-        product_phase <= 1'b1;
-      end
-      if (state == DRAIN && drained && product_phase) begin
-        product_phase <= 1'b0;
-      end
-      if (pass_begin) begin
-        shift <= pass_class;
-      end
+      product_phase      <= product_phase_next;
+      pass_number        <= pass_number_next;
+      slot               <= slot_next;
+      shift              <= shift_next;
+      product_done_valid <= product_done_valid_next;
     end
   end
 
   assign forward_idle = state == IDLE;
 
   // block exponent
+  logic exponent_enable;
   logic exponent_clk;
 
+  assign exponent_enable = load_first || pass_begin;
+
   mf_clock_gate exponent_gate (
-    .clk         (clk),
-    .enable      (load_first || pass_begin),
+    .clk         (unit_clk),
+    .enable      (exponent_enable),
     .test_enable (test_enable),
     .gated_clk   (exponent_clk)
   );
@@ -212,14 +256,16 @@ module mf_forward_engine (
 
   // read counter, also counts pairs during pass 0
   logic       read_count_clear;
+  logic       read_count_enable;
   logic       read_count_clk;
 
-  assign last_read        = product_phase ? read_count == 9'd511 : read_count[7:0] == 8'd255;
-  assign read_count_clear = (load_accept && load_last) || (issue && last_read) || (state == FLUSH && pipeline_empty);
+  assign last_read         = product_phase ? read_count == 9'd511 : read_count[7:0] == 8'd255;
+  assign read_count_clear  = (load_accept && load_last) || (issue && last_read) || (state == FLUSH && pipeline_empty);
+  assign read_count_enable = load_accept || issue || read_count_clear;
 
   mf_clock_gate read_count_gate (
-    .clk         (clk),
-    .enable      (load_accept || issue || read_count_clear),
+    .clk         (unit_clk),
+    .enable      (read_count_enable),
     .test_enable (test_enable),
     .gated_clk   (read_count_clk)
   );
@@ -275,16 +321,18 @@ module mf_forward_engine (
   logic       stage1_clk;
   logic       stage2_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_valid_next = {read_valid[1:0], issue_butterfly};
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 3'b000;
     end else begin
-      read_valid <= {read_valid[1:0], issue_butterfly};
+      read_valid <= read_valid_next;
     end
   end
 
   mf_clock_gate stage1_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue_butterfly),
     .test_enable (test_enable),
     .gated_clk   (stage1_clk)
@@ -296,7 +344,7 @@ module mf_forward_engine (
   end
 
   mf_clock_gate stage2_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_valid[0]),
     .test_enable (test_enable),
     .gated_clk   (stage2_clk)
@@ -313,7 +361,7 @@ module mf_forward_engine (
   logic        load_clk;
 
   mf_clock_gate load_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load_accept),
     .test_enable (test_enable),
     .gated_clk   (load_clk)
@@ -324,11 +372,13 @@ module mf_forward_engine (
     load_new_q <= load_new;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_stage_valid_next = load_accept;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_stage_valid <= 1'b0;
     end else begin
-      load_stage_valid <= load_accept;
+      load_stage_valid <= load_stage_valid_next;
     end
   end
 
@@ -336,11 +386,14 @@ module mf_forward_engine (
   // come from flops, so the wide muxes ahead of the subtractor see no decode.
   logic [2:0] upper_select;
   logic [2:0] lower_select;
+  logic       select_enable;
   logic       select_clk;
 
+  assign select_enable = load_accept || read_valid[1];
+
   mf_clock_gate select_gate (
-    .clk         (clk),
-    .enable      (load_accept || read_valid[1]),
+    .clk         (unit_clk),
+    .enable      (select_enable),
     .test_enable (test_enable),
     .gated_clk   (select_clk)
   );
@@ -359,13 +412,15 @@ module mf_forward_engine (
   logic [15:0] rom_cosine;
   logic [15:0] rom_sine;
   logic        loading;
+  logic        rom_enable;
 
-  assign loading = state == IDLE || state == LOAD;
+  assign loading    = state == IDLE || state == LOAD;
+  assign rom_enable = load_accept || (read_valid[1] && !product_phase);
 
   mf_twiddle_rom twiddle_rom (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
-    .enable      (load_accept || (read_valid[1] && !product_phase)),
+    .enable      (rom_enable),
     .index       (loading ? read_count[7:0] : twiddle_index2),
     .conjugate   (1'b0),
     .cosine      (rom_cosine),
@@ -377,6 +432,9 @@ module mf_forward_engine (
   logic [31:0] operand_lower;
   logic [15:0] operand_cosine;
   logic [15:0] operand_sine;
+  logic        butterfly_valid;
+
+  assign butterfly_valid = load_stage_valid || read_valid[2];
 
   always_comb begin
     operand_upper = ({32{upper_select[0]}} & load_old_q)
@@ -390,10 +448,10 @@ module mf_forward_engine (
   end
 
   mf_butterfly butterfly (
-    .clk         (clk),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .in_valid    (load_stage_valid || read_valid[2]),
+    .in_valid    (butterfly_valid),
     .inverse     (1'b0),
     .shift       (shift),
     .upper_in    (operand_upper),
@@ -401,6 +459,7 @@ module mf_forward_engine (
     .cosine      (operand_cosine),
     .sine        (operand_sine),
     .busy        (butterfly_busy),
+    .steady      (butterfly_steady),
     .out_valid   (result_valid),
     .upper_out   (result_upper),
     .lower_out   (result_lower)
@@ -410,18 +469,20 @@ module mf_forward_engine (
   logic [8:0] write_count;
   logic       last_write;
   logic       write_count_clear;
+  logic       write_count_enable;
   logic       write_count_clk;
   logic [1:0] write_enable;
   logic [7:0] write_bank0_address;
   logic [7:0] write_bank1_address;
   logic       write_upper_bank;
 
-  assign last_write        = product_phase ? write_count == 9'd511 : write_count[7:0] == 8'd255;
-  assign write_count_clear = (result_valid && last_write) || (state == FLUSH && pipeline_empty);
+  assign last_write         = product_phase ? write_count == 9'd511 : write_count[7:0] == 8'd255;
+  assign write_count_clear  = (result_valid && last_write) || (state == FLUSH && pipeline_empty);
+  assign write_count_enable = result_valid || write_count_clear;
 
   mf_clock_gate write_count_gate (
-    .clk         (clk),
-    .enable      (result_valid || write_count_clear),
+    .clk         (unit_clk),
+    .enable      (write_count_enable),
     .test_enable (test_enable),
     .gated_clk   (write_count_clk)
   );
@@ -457,7 +518,7 @@ module mf_forward_engine (
 
   // class of the values written, kept through HOLD for the down sweep
   mf_class_tracker class_tracker (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .clear         (load_first || pass_begin),
     .sample        (result_valid),
@@ -465,7 +526,8 @@ module mf_forward_engine (
     .include_lower (1'b1),
     .upper         (result_upper),
     .lower         (result_lower),
-    .pass_class    (pass_class)
+    .pass_class    (pass_class),
+    .steady        (class_steady)
   );
 
   // inverse engine handshake
@@ -475,6 +537,18 @@ module mf_forward_engine (
   assign product_exponent  = exponent + 6'(pass_class);
   assign down_class        = pass_class;
   assign product_done_slot = slot;
+
+  // With the coarse gate closed, every fine gate below it must be closed and
+  // every directly clocked flop must hold, which keeps the gate proof one
+  // cycle deep.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      !(exponent_enable || read_count_enable || issue_butterfly || read_valid[0] || load_accept
+        || select_enable || rom_enable || butterfly_valid || butterfly_busy || write_count_enable)
+      && state_next == state && product_phase_next == product_phase && pass_number_next == pass_number
+      && slot_next == slot && shift_next == shift && product_done_valid_next == product_done_valid
+      && read_valid_next == read_valid && load_stage_valid_next == load_stage_valid
+      && butterfly_steady && class_steady);
 
   // The write addresses of pass 0 count pairs, so the loader must send n in order.
   always @(posedge clk) begin

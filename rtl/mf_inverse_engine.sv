@@ -67,9 +67,13 @@ module mf_inverse_engine (
   state_t      state;
   state_t      state_next;
   phase_t      phase;
+  phase_t      phase_next;
   logic [3:0]  pass_number;
+  logic [3:0]  pass_number_next;
   logic [1:0]  slot;
+  logic [1:0]  slot_next;
   logic [1:0]  shift;
+  logic [1:0]  shift_next;
   logic [5:0]  base_exponent;
   logic [5:0]  exponent;
   logic [5:0]  exponent_next;
@@ -86,9 +90,14 @@ module mf_inverse_engine (
   logic        pass_done;
   logic        drained;
   logic        edge_streaming;
+  logic        edge_streaming_next;
+  logic        lag_valid_next;
 
   logic [2:0]  read_valid;
+  logic [2:0]  read_valid_next;
   logic        butterfly_busy;
+  logic        butterfly_steady;
+  logic        class_steady;
   logic        result_valid;
   logic [31:0] result_upper;
   logic [31:0] result_lower;
@@ -101,6 +110,23 @@ module mf_inverse_engine (
   assign pass_begin   = issue && !product && read_count == 9'd0;
   assign drained      = !(|read_valid) && !butterfly_busy;
   assign pass_done    = state == DRAIN && drained;
+
+  // coarse gate
+  // The engine is woken by product_start from the forward engine, on the same
+  // edge that opens the forward engine's gate. The lag register and the edge
+  // stream keep it open until the last lag has left.
+  logic coarse_enable;
+  logic unit_clk;
+
+  assign coarse_enable = state != IDLE || product_start || |read_valid || butterfly_busy || result_valid
+                      || edge_streaming || lag_valid;
+
+  mf_clock_gate coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
 
   // control
   always_comb begin
@@ -131,7 +157,33 @@ module mf_inverse_engine (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    phase_next       = phase;
+    pass_number_next = pass_number;
+    slot_next        = slot;
+    shift_next       = shift;
+    if (product_start) begin
+      phase_next       = PRODUCT;
+      pass_number_next = 4'd0;
+      slot_next        = product_slot;
+      shift_next       = product_shift;
+    end
+    if (pass_done) begin
+      if (product) begin
+        phase_next = UP;
+      end else if (phase == UP && pass_number == 4'd8) begin
+        phase_next       = DOWN;
+        pass_number_next = 4'd0;
+      end else if (pass_number != 4'd8) begin
+        pass_number_next = pass_number + 4'd1;
+      end
+    end
+    if (pass_begin) begin
+      shift_next = (phase == DOWN && pass_number == 4'd0) ? down_class : pass_class;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       phase       <= PRODUCT;
@@ -139,26 +191,11 @@ module mf_inverse_engine (
       slot        <= 2'd0;
       shift       <= 2'd0;
     end else begin
-      state <= state_next;
-      if (product_start) begin
-        phase       <= PRODUCT;
-        pass_number <= 4'd0;
-        slot        <= product_slot;
-        shift       <= product_shift;
-      end
-      if (pass_done) begin
-        if (product) begin
-          phase <= UP;
-        end else if (phase == UP && pass_number == 4'd8) begin
-          phase       <= DOWN;
-          pass_number <= 4'd0;
-        end else if (pass_number != 4'd8) begin
-          pass_number <= pass_number + 4'd1;
-        end
-      end
-      if (pass_begin) begin
-        shift <= (phase == DOWN && pass_number == 4'd0) ? down_class : pass_class;
-      end
+      state       <= state_next;
+      phase       <= phase_next;
+      pass_number <= pass_number_next;
+      slot        <= slot_next;
+      shift       <= shift_next;
     end
   end
 
@@ -167,6 +204,7 @@ module mf_inverse_engine (
 
   // Each sweep restarts from the product exponent and takes its first shift
   // from its own products, so the down sweep never inherits the up sweep's class.
+  logic exponent_enable;
   logic exponent_clk;
 
   always_comb begin
@@ -179,9 +217,11 @@ module mf_inverse_engine (
     end
   end
 
+  assign exponent_enable = product_start || pass_begin;
+
   mf_clock_gate exponent_gate (
-    .clk         (clk),
-    .enable      (product_start || pass_begin),
+    .clk         (unit_clk),
+    .enable      (exponent_enable),
     .test_enable (test_enable),
     .gated_clk   (exponent_clk)
   );
@@ -203,7 +243,7 @@ module mf_inverse_engine (
   assign last_read = product ? read_count == 9'd511 : read_count[7:0] == 8'd255;
 
   mf_clock_gate read_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue),
     .test_enable (test_enable),
     .gated_clk   (read_count_clk)
@@ -256,16 +296,18 @@ module mf_inverse_engine (
   logic       stage2_clk;
   logic       stage3_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_valid_next = {read_valid[1:0], issue};
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 3'b000;
     end else begin
-      read_valid <= {read_valid[1:0], issue};
+      read_valid <= read_valid_next;
     end
   end
 
   mf_clock_gate stage1_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue),
     .test_enable (test_enable),
     .gated_clk   (stage1_clk)
@@ -277,7 +319,7 @@ module mf_inverse_engine (
   end
 
   mf_clock_gate stage2_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_valid[0]),
     .test_enable (test_enable),
     .gated_clk   (stage2_clk)
@@ -303,7 +345,7 @@ module mf_inverse_engine (
   end
 
   mf_clock_gate stage3_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_valid[1]),
     .test_enable (test_enable),
     .gated_clk   (stage3_clk)
@@ -320,11 +362,14 @@ module mf_inverse_engine (
   // conjugate twiddle
   logic [15:0] rom_cosine;
   logic [15:0] rom_sine;
+  logic        rom_enable;
+
+  assign rom_enable = read_valid[1] && !product;
 
   mf_twiddle_rom twiddle_rom (
-    .clk         (clk),
+    .clk         (unit_clk),
     .test_enable (test_enable),
-    .enable      (read_valid[1] && !product),
+    .enable      (rom_enable),
     .index       (twiddle_index2),
     .conjugate   (1'b1),
     .cosine      (rom_cosine),
@@ -351,7 +396,7 @@ module mf_inverse_engine (
   end
 
   mf_butterfly butterfly (
-    .clk         (clk),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (read_valid[2]),
@@ -362,6 +407,7 @@ module mf_inverse_engine (
     .cosine      (operand_cosine),
     .sine        (operand_sine),
     .busy        (butterfly_busy),
+    .steady      (butterfly_steady),
     .out_valid   (result_valid),
     .upper_out   (result_upper),
     .lower_out   (result_lower)
@@ -381,7 +427,7 @@ module mf_inverse_engine (
   assign write_back = result_valid && !last_pass;
 
   mf_clock_gate write_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (result_valid),
     .test_enable (test_enable),
     .gated_clk   (write_count_clk)
@@ -417,7 +463,7 @@ module mf_inverse_engine (
   assign inverse_bank1_wr_data = write_upper_bank ? result_upper : result_lower;
 
   mf_class_tracker class_tracker (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .clear         (product_start || pass_begin),
     .sample        (result_valid),
@@ -425,35 +471,42 @@ module mf_inverse_engine (
     .include_lower (!product),
     .upper         (result_upper),
     .lower         (result_lower),
-    .pass_class    (pass_class)
+    .pass_class    (pass_class),
+    .steady        (class_steady)
   );
 
   // edge buffer, lower outputs of butterflies 0 to 18 of the last pass
   logic        edge_write;
+  logic        edge_shift;
   logic [31:0] edge_head;
 
   assign edge_write = result_valid && last_pass && write_count < 9'd19;
+  assign edge_shift = edge_write || edge_streaming;
 
   mf_edge_buffer edge_buffer (
-    .clk          (clk),
+    .clk          (unit_clk),
     .test_enable  (test_enable),
-    .shift_enable (edge_write || edge_streaming),
+    .shift_enable (edge_shift),
     .data_in      (result_lower),
     .head         (edge_head)
   );
 
   // lag stream
   logic       lag_load;
+  logic       last_pass_begin;
+  logic       lag_count_enable;
   logic [8:0] lag_count;
   logic       lag_count_clk;
   logic       lag_clk;
   logic       sweep_clk;
 
-  assign lag_load = (result_valid && last_pass) || edge_streaming;
+  assign lag_load         = (result_valid && last_pass) || edge_streaming;
+  assign last_pass_begin  = pass_begin && last_pass;
+  assign lag_count_enable = lag_load || last_pass_begin;
 
   mf_clock_gate lag_count_gate (
-    .clk         (clk),
-    .enable      (lag_load || (pass_begin && last_pass)),
+    .clk         (unit_clk),
+    .enable      (lag_count_enable),
     .test_enable (test_enable),
     .gated_clk   (lag_count_clk)
   );
@@ -461,30 +514,36 @@ module mf_inverse_engine (
   always_ff @(posedge lag_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_count <= 9'd0;
-    end else if (pass_begin && last_pass) begin
+    end else if (last_pass_begin) begin
       lag_count <= 9'd0;
     end else begin
       lag_count <= lag_count + 9'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    lag_valid_next      = lag_load;
+    edge_streaming_next = edge_streaming;
+    if (lag_load && lag_count == 9'd255) begin
+      edge_streaming_next = 1'b1;
+    end
+    if (lag_load && lag_count == 9'd274) begin
+      edge_streaming_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_streaming <= 1'b0;
       lag_valid      <= 1'b0;
     end else begin
-      lag_valid <= lag_load;
-      if (lag_load && lag_count == 9'd255) begin
-        edge_streaming <= 1'b1;
-      end
-      if (lag_load && lag_count == 9'd274) begin
-        edge_streaming <= 1'b0;
-      end
+      edge_streaming <= edge_streaming_next;
+      lag_valid      <= lag_valid_next;
     end
   end
 
   mf_clock_gate lag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (lag_load),
     .test_enable (test_enable),
     .gated_clk   (lag_clk)
@@ -499,8 +558,8 @@ module mf_inverse_engine (
   // The up sweep's edge lags leave during the down sweep's first pass, so
   // these are loaded only when a last pass begins.
   mf_clock_gate sweep_gate (
-    .clk         (clk),
-    .enable      (pass_begin && last_pass),
+    .clk         (unit_clk),
+    .enable      (last_pass_begin),
     .test_enable (test_enable),
     .gated_clk   (sweep_clk)
   );
@@ -510,6 +569,18 @@ module mf_inverse_engine (
     lag_exponent <= exponent_next;
     lag_slot     <= slot;
   end
+
+  // With the coarse gate closed, every fine gate below it must be closed and
+  // every directly clocked flop must hold, which keeps the gate proof one
+  // cycle deep.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      !(exponent_enable || issue || read_valid[0] || read_valid[1] || rom_enable || read_valid[2]
+        || butterfly_busy || result_valid || edge_shift || lag_count_enable || lag_load || last_pass_begin)
+      && state_next == state && phase_next == phase && pass_number_next == pass_number
+      && slot_next == slot && shift_next == shift && read_valid_next == read_valid
+      && edge_streaming_next == edge_streaming && lag_valid_next == lag_valid
+      && butterfly_steady && class_steady);
 
   always @(posedge clk) begin
     if (lag_load) begin

@@ -44,6 +44,7 @@ module mf_loader (
   } state_t;
 
   state_t      state;
+  state_t      next_state;
   logic [7:0]  sample_index;
   logic [2:0]  block_beam;
   logic [1:0]  block_slot;
@@ -62,6 +63,17 @@ module mf_loader (
   logic        discard;
   logic        pipeline_busy;
   logic        settle;
+
+  logic        next_discard_valid;
+  logic [1:0]  next_discard_slot;
+  logic        next_framing_error;
+  logic        next_stage1_valid;
+  logic        next_stage2_valid;
+  logic        next_stage3_valid;
+  logic        next_settle;
+  logic        next_load_valid;
+  logic        next_load_last;
+  logic        next_load_abort;
 
   logic        overlap_access;
   logic [8:0]  overlap_address;
@@ -87,12 +99,29 @@ module mf_loader (
   logic [63:0] overlap_word;
   logic [31:0] old_sample;
 
+  logic        coarse_enable;
+  logic        unit_clk;
   logic        block_clk;
   logic        history_clk;
   logic        stage1_clk;
   logic        stage2_clk;
   logic        stage3_clk;
   logic        output_clk;
+
+  // unit clock
+  // The first term covers every pop. The others hold the gate open until the
+  // pair pipeline and the discard pulse have drained.
+  assign coarse_enable = (fifo_valid & ((state != WAIT_START) | forward_idle))
+                       | stage1_valid | stage2_valid | stage3_valid
+                       | load_valid | load_last | load_abort | settle
+                       | discard_valid | framing_error;
+
+  mf_clock_gate coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
 
   // pop and framing
   // A block opens only with the pipeline drained and one quiet cycle after
@@ -110,22 +139,29 @@ module mf_loader (
   assign finished     = take & fifo_last & end_of_block;
   assign discard      = take & bad_block;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= WAIT_START;
-    end else if (pop) begin
+  always_comb begin
+    next_state = state;
+    if (pop) begin
       if (fifo_last) begin
-        state <= WAIT_START;
+        next_state = WAIT_START;
       end else if (take && end_of_block) begin
-        state <= DROP;
+        next_state = DROP;
       end else if (take) begin
-        state <= STREAM;
+        next_state = STREAM;
       end
     end
   end
 
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT_START;
+    end else begin
+      state <= next_state;
+    end
+  end
+
   mf_clock_gate block_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take),
     .test_enable (test_enable),
     .gated_clk   (block_clk)
@@ -151,7 +187,7 @@ module mf_loader (
 
   // beam history
   mf_clock_gate history_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (finished | discard),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
@@ -166,17 +202,24 @@ module mf_loader (
   end
 
   // discard
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_discard_valid = discard;
+    next_framing_error = discard;
+    next_discard_slot  = discard_slot;
+    if (discard) begin
+      next_discard_slot = first_beat ? slot_pointer : block_slot;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_valid <= 1'b0;
       discard_slot  <= '0;
       framing_error <= 1'b0;
     end else begin
-      discard_valid <= discard;
-      framing_error <= discard;
-      if (discard) begin
-        discard_slot <= first_beat ? slot_pointer : block_slot;
-      end
+      discard_valid <= next_discard_valid;
+      discard_slot  <= next_discard_slot;
+      framing_error <= next_framing_error;
     end
   end
 
@@ -197,34 +240,32 @@ module mf_loader (
   assign overlap1_req_wdata = overlap_wdata;
 
   // pair pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The abort and last bits travel with the data registers, because they are
+  // read only together with their stage's valid bit and would otherwise
+  // follow the FIFO head while the unit is idle.
+  always_comb begin
+    next_stage1_valid = take;
+    next_stage2_valid = stage1_valid;
+    next_stage3_valid = stage2_valid;
+    next_settle       = load_valid | load_abort;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-      stage1_abort <= 1'b0;
-      stage1_last  <= 1'b0;
       stage2_valid <= 1'b0;
-      stage2_abort <= 1'b0;
-      stage2_last  <= 1'b0;
       stage3_valid <= 1'b0;
-      stage3_abort <= 1'b0;
-      stage3_last  <= 1'b0;
       settle       <= 1'b0;
     end else begin
-      stage1_valid <= take;
-      stage1_abort <= bad_block;
-      stage1_last  <= fifo_last & end_of_block;
-      stage2_valid <= stage1_valid;
-      stage2_abort <= stage1_abort;
-      stage2_last  <= stage1_last;
-      stage3_valid <= stage2_valid;
-      stage3_abort <= stage2_abort;
-      stage3_last  <= stage2_last;
-      settle       <= load_valid | load_abort;
+      stage1_valid <= next_stage1_valid;
+      stage2_valid <= next_stage2_valid;
+      stage3_valid <= next_stage3_valid;
+      settle       <= next_settle;
     end
   end
 
   mf_clock_gate stage1_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pop),
     .test_enable (test_enable),
     .gated_clk   (stage1_clk)
@@ -233,10 +274,12 @@ module mf_loader (
   always_ff @(posedge stage1_clk) begin
     stage1_index <= beat_index;
     stage1_data  <= fifo_data;
+    stage1_abort <= bad_block;
+    stage1_last  <= fifo_last & end_of_block;
   end
 
   mf_clock_gate stage2_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage1_valid),
     .test_enable (test_enable),
     .gated_clk   (stage2_clk)
@@ -245,10 +288,12 @@ module mf_loader (
   always_ff @(posedge stage2_clk) begin
     stage2_index <= stage1_index;
     stage2_data  <= stage1_data;
+    stage2_abort <= stage1_abort;
+    stage2_last  <= stage1_last;
   end
 
   mf_clock_gate stage3_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage2_valid),
     .test_enable (test_enable),
     .gated_clk   (stage3_clk)
@@ -257,6 +302,8 @@ module mf_loader (
   always_ff @(posedge stage3_clk) begin
     stage3_index <= stage2_index;
     stage3_data  <= stage2_data;
+    stage3_abort <= stage2_abort;
+    stage3_last  <= stage2_last;
   end
 
   // old sample
@@ -268,20 +315,26 @@ module mf_loader (
   assign stage3_pair  = stage3_valid & ~stage3_abort;
 
   // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_load_valid = stage3_pair;
+    next_load_last  = stage3_pair & stage3_last;
+    next_load_abort = stage3_valid & stage3_abort;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
       load_last  <= 1'b0;
       load_abort <= 1'b0;
     end else begin
-      load_valid <= stage3_pair;
-      load_last  <= stage3_pair & stage3_last;
-      load_abort <= stage3_valid & stage3_abort;
+      load_valid <= next_load_valid;
+      load_last  <= next_load_last;
+      load_abort <= next_load_abort;
     end
   end
 
   mf_clock_gate output_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage3_pair),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
@@ -294,5 +347,17 @@ module mf_loader (
   end
 
   assign load_slot = block_slot;
+
+  // closed coarse gate
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      (!take && !(finished | discard) && !pop && !stage1_valid && !stage2_valid && !stage3_pair
+       && next_state == state
+       && {next_discard_valid, next_discard_slot, next_framing_error}
+          == {discard_valid, discard_slot, framing_error}
+       && {next_stage1_valid, next_stage2_valid, next_stage3_valid, next_settle}
+          == {stage1_valid, stage2_valid, stage3_valid, settle}
+       && {next_load_valid, next_load_last, next_load_abort}
+          == {load_valid, load_last, load_abort}));
 
 endmodule

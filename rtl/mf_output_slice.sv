@@ -11,6 +11,8 @@ module mf_output_slice (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        free_clk,
+  input  logic        coarse_enable,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -20,12 +22,13 @@ module mf_output_slice (
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tlast,
   output logic        m_axis_tvalid,
-  input  logic        m_axis_tready
+  input  logic        m_axis_tready,
+
+  output logic        spare_valid
 );
 
   localparam int UsedWidth = 42;
 
-  logic                 spare_valid;
   logic [UsedWidth-1:0] spare_data;
   logic [UsedWidth-1:0] output_data;
   logic                 spare_last;
@@ -35,6 +38,9 @@ module mf_output_slice (
   logic                 spare_load;
   logic                 output_clk;
   logic                 spare_clk;
+  logic                 next_output_valid;
+  logic                 next_output_last;
+  logic                 next_spare_valid;
 
   assign in_ready    = !spare_valid;
   assign in_accept   = in_valid && !spare_valid;
@@ -42,21 +48,30 @@ module mf_output_slice (
   assign output_load = output_open && (spare_valid || in_accept);
   assign spare_load  = !output_open && in_accept;
 
+  always_comb begin
+    next_output_valid = m_axis_tvalid;
+    next_output_last  = m_axis_tlast;
+    next_spare_valid  = spare_valid;
+    if (output_load) begin
+      next_output_last = spare_valid ? spare_last : in_last;
+    end
+    if (output_open) begin
+      next_output_valid = spare_valid || in_accept;
+      next_spare_valid  = 1'b0;
+    end else if (in_accept) begin
+      next_spare_valid = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       spare_valid   <= 1'b0;
     end else begin
-      if (output_load) begin
-        m_axis_tlast <= spare_valid ? spare_last : in_last;
-      end
-      if (output_open) begin
-        m_axis_tvalid <= spare_valid || in_accept;
-        spare_valid   <= 1'b0;
-      end else if (in_accept) begin
-        spare_valid <= 1'b1;
-      end
+      m_axis_tvalid <= next_output_valid;
+      m_axis_tlast  <= next_output_last;
+      spare_valid   <= next_spare_valid;
     end
   end
 
@@ -90,5 +105,13 @@ module mf_output_slice (
     spare_data <= in_data[UsedWidth-1:0];
     spare_last <= in_last;
   end
+
+  // The slice runs on pairing's unit clock, so its closed-gate check takes
+  // the free clock and pairing's coarse enable.
+  assert property (@(posedge free_clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      (!output_load && !spare_load
+       && {next_output_valid, next_output_last, next_spare_valid}
+          == {m_axis_tvalid, m_axis_tlast, spare_valid}));
 
 endmodule

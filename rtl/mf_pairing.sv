@@ -30,10 +30,42 @@ module mf_pairing #(
   input  logic                       word_ready,
 
   output logic                       free_valid,
-  output logic [1:0]                 free_slot
+  output logic [1:0]                 free_slot,
+
+  output logic                       slice_clk,
+  output logic                       slice_clk_enable,
+  input  logic                       slice_output_valid,
+  input  logic                       slice_spare_valid
 );
 
   logic advance;
+
+  // unit clock
+  // The gate also clocks the output slice, and the slice's two valid flags
+  // hold it open while a word waits on m_axis. free_valid rises on the edge
+  // where flush falls, and needs a term of its own to fall again.
+  logic                  coarse_enable;
+  logic                  unit_clk;
+  logic [PEAK_DEPTH-1:0] position;
+  logic                  up_entry_valid;
+  logic                  match_step;
+  logic                  match_found;
+  logic                  match_last;
+  logic                  flush;
+
+  assign coarse_enable = pair_start | (position != '0) | up_entry_valid
+                       | match_step | match_found | match_last | flush | free_valid
+                       | slice_output_valid | slice_spare_valid;
+
+  mf_clock_gate coarse_gate (
+    .clk         (clk),
+    .enable      (coarse_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  assign slice_clk        = unit_clk;
+  assign slice_clk_enable = coarse_enable;
 
   // block settings
   logic               block_waveform;
@@ -43,7 +75,7 @@ module mf_pairing #(
   logic               settings_clk;
 
   mf_clock_gate settings_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pair_start),
     .test_enable (test_enable),
     .gated_clk   (settings_clk)
@@ -58,20 +90,27 @@ module mf_pairing #(
   end
 
   // walk over the up list
-  logic [PEAK_DEPTH-1:0] position;
+  logic [PEAK_DEPTH-1:0] next_position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_position = position;
+    if (pair_start) begin
+      next_position = PEAK_DEPTH'(1);
+    end else if (advance) begin
+      next_position = position << 1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if (pair_start) begin
-      position <= PEAK_DEPTH'(1);
-    end else if (advance) begin
-      position <= position << 1;
+    end else begin
+      position <= next_position;
     end
   end
 
   // up entry register
-  logic       up_entry_valid;
+  logic       next_up_entry_valid;
   logic       up_entry_last;
   logic       up_entry_present;
   logic [8:0] up_entry_lag;
@@ -88,16 +127,23 @@ module mf_pairing #(
 
   assign up_entry_load = advance && position != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_up_entry_valid = up_entry_valid;
+    if (advance) begin
+      next_up_entry_valid = position != '0;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       up_entry_valid <= 1'b0;
-    end else if (advance) begin
-      up_entry_valid <= position != '0;
+    end else begin
+      up_entry_valid <= next_up_entry_valid;
     end
   end
 
   mf_clock_gate up_entry_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (up_entry_load),
     .test_enable (test_enable),
     .gated_clk   (up_entry_clk)
@@ -113,6 +159,7 @@ module mf_pairing #(
   logic [PEAK_DEPTH-1:0]       allowed;
   logic [PEAK_DEPTH-1:0]       first;
   logic [PEAK_DEPTH-1:0]       taken;
+  logic [PEAK_DEPTH-1:0]       next_taken;
   logic [PEAK_DEPTH-1:0][9:0]  sum;
   logic [PEAK_DEPTH-1:0][9:0]  difference;
   logic [9:0]                  selected_sum;
@@ -141,20 +188,27 @@ module mf_pairing #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_taken = taken;
+    if (pair_start) begin
+      next_taken = '0;
+    end else if (advance && up_entry_valid) begin
+      next_taken = taken | first;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= '0;
-    end else if (pair_start) begin
-      taken <= '0;
-    end else if (advance && up_entry_valid) begin
-      taken <= taken | first;
+    end else begin
+      taken <= next_taken;
     end
   end
 
   // match register
-  logic              match_step;
-  logic              match_found;
-  logic              match_last;
+  logic              next_match_step;
+  logic              next_match_found;
+  logic              next_match_last;
   logic [9:0]        match_sum;
   logic signed [4:0] match_difference;
   logic signed [15:0] match_scale;
@@ -163,20 +217,31 @@ module mf_pairing #(
 
   assign match_load = advance && up_entry_valid && found;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_match_step  = match_step;
+    next_match_found = match_found;
+    next_match_last  = match_last;
+    if (advance) begin
+      next_match_step  = up_entry_valid;
+      next_match_found = up_entry_valid && found;
+      next_match_last  = up_entry_valid && up_entry_last;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_step  <= 1'b0;
       match_found <= 1'b0;
       match_last  <= 1'b0;
-    end else if (advance) begin
-      match_step  <= up_entry_valid;
-      match_found <= up_entry_valid && found;
-      match_last  <= up_entry_valid && up_entry_last;
+    end else begin
+      match_step  <= next_match_step;
+      match_found <= next_match_found;
+      match_last  <= next_match_last;
     end
   end
 
   mf_clock_gate match_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (match_load),
     .test_enable (test_enable),
     .gated_clk   (match_clk)
@@ -198,13 +263,15 @@ module mf_pairing #(
   logic               pending_edge;
   logic               pending_clk;
   logic               pending_load;
-  logic               flush;
   logic               accepted;
+  logic               next_pending_valid;
+  logic               next_flush;
+  logic               next_free_valid;
 
   assign pending_load = advance && match_step && match_found;
 
   mf_clock_gate pending_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pending_load),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
@@ -240,28 +307,44 @@ module mf_pairing #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_pending_valid = pending_valid;
+    next_flush         = flush;
+    if (accepted) begin
+      next_pending_valid = 1'b0;
+    end else if (pending_load) begin
+      next_pending_valid = 1'b1;
+    end
+    if (accepted) begin
+      next_flush = 1'b0;
+    end else if (advance && match_step && match_last) begin
+      next_flush = 1'b1;
+    end
+    next_free_valid = accepted;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       flush         <= 1'b0;
       free_valid    <= 1'b0;
     end else begin
-      if (accepted) begin
-        pending_valid <= 1'b0;
-      end else if (pending_load) begin
-        pending_valid <= 1'b1;
-      end
-      if (accepted) begin
-        flush <= 1'b0;
-      end else if (advance && match_step && match_last) begin
-        flush <= 1'b1;
-      end
-      free_valid <= accepted;
+      pending_valid <= next_pending_valid;
+      flush         <= next_flush;
+      free_valid    <= next_free_valid;
     end
   end
 
   // one block at a time
   assert property (@(posedge clk) disable iff (!rst_n)
     !(pair_start && (position != '0 || up_entry_valid || match_step || flush)));
+
+  // closed coarse gate
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |->
+      (!pair_start && !up_entry_load && !match_load && !pending_load
+       && next_position == position && next_up_entry_valid == up_entry_valid && next_taken == taken
+       && {next_match_step, next_match_found, next_match_last} == {match_step, match_found, match_last}
+       && {next_pending_valid, next_flush, next_free_valid} == {pending_valid, flush, free_valid}));
 
 endmodule

@@ -9,6 +9,8 @@ module mf_peak_list #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_enable,
+  input  logic                  free_clk,
+  input  logic                  coarse_enable,
   input  logic                  clear,
   input  logic                  insert_valid,
   input  logic [8:0]            insert_lag,
@@ -21,6 +23,8 @@ module mf_peak_list #(
   logic [DEPTH-1:0]       keep;
   logic [DEPTH-1:0]       take;
   logic [DEPTH-1:0]       next_valid;
+  logic [DEPTH-1:0]       next_entry_valid;
+  logic [DEPTH-1:0]       entry_load;
 
   // position of the candidate
   always_comb begin
@@ -37,13 +41,20 @@ module mf_peak_list #(
     end
   end
 
+  always_comb begin
+    next_entry_valid = entry_valid;
+    if (clear) begin
+      next_entry_valid = '0;
+    end else if (insert_valid) begin
+      next_entry_valid = next_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (clear) begin
-      entry_valid <= '0;
-    end else if (insert_valid) begin
-      entry_valid <= next_valid;
+    end else begin
+      entry_valid <= next_entry_valid;
     end
   end
 
@@ -52,13 +63,12 @@ module mf_peak_list #(
   // clocked and need no recirculating mux.
   for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic        entry_clk;
-    logic        entry_load;
     logic [8:0]  source_lag;
     logic [31:0] source_magnitude;
     logic [8:0]  lag;
     logic [31:0] magnitude;
 
-    assign entry_load = insert_valid && !keep[i];
+    assign entry_load[i] = insert_valid && !keep[i];
 
     if (i == 0) begin : head
       assign source_lag       = insert_lag;
@@ -70,7 +80,7 @@ module mf_peak_list #(
 
     mf_clock_gate gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (entry_load[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -85,5 +95,10 @@ module mf_peak_list #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(clear && insert_valid));
+
+  // The list runs on the detector's unit clock, so its closed-gate check
+  // takes the free clock and the detector's coarse enable.
+  assert property (@(posedge free_clk) disable iff (!rst_n)
+    (!coarse_enable && !test_enable) |-> (entry_load == '0 && next_entry_valid == entry_valid));
 
 endmodule

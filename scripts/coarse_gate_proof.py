@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Proves that no flop below a coarse clock gate changes while the gate is off."""
+"""Proves that no flop below a coarse clock gate changes while the gate is off, and that no input port
+reaches a coarse gate's enable pins through logic alone."""
 
 import argparse
 import json
@@ -207,9 +208,11 @@ def trace_clocks(netlist):
     """Clock pins of every flop, latch, memory and macro, each traced to its root through the gate cells.
 
     Returns the clocked elements as (cell, pin, chain) with the chain of gate
-    cells from the root down, and the clock pins that cannot be traced.
+    cells from the root down, the clock pins that cannot be traced, and the
+    ports at the roots.
     """
     untraced = []
+    roots = set()
 
     def chain_of(bit):
         path = []
@@ -248,10 +251,36 @@ def trace_clocks(netlist):
             bits = cell["connections"][pin]
             for bit in bits:
                 chain, root = chain_of(bit)
-                if not (root.startswith("port") or root.startswith("constant")):
+                if root.startswith("port "):
+                    roots.add(root[len("port "):])
+                elif not root.startswith("constant"):
                     untraced.append((name, pin, root))
                 elements.append((name, pin, chain))
-    return elements, untraced
+    return elements, untraced, roots
+
+
+def ports_reaching(netlist, bits):
+    """Input ports that drive the bits through combinational cells alone, without a flop, latch or macro between."""
+    stack = [bit for bit in bits if isinstance(bit, int)]
+    seen, ports = set(), set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            continue
+        if driver[0] == "port":
+            ports.add(driver[1])
+            continue
+        if netlist.is_state(driver[1]):
+            continue
+        cell = netlist.cells[driver[1]]
+        for pin, pin_bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(pin) == "input":
+                stack.extend(b for b in pin_bits if isinstance(b, int))
+    return ports
 
 
 # proof problem
@@ -542,6 +571,9 @@ def main():
                         help="reset port held inactive (default the resets of the design file)")
     parser.add_argument("--test-enable", default="scan_en", help="test enable port held low")
     parser.add_argument("--gate-name", default="coarse_gate", help="instance name of the coarse clock gates")
+    parser.add_argument("--allowed-input", action="append", default=[], metavar="PORT",
+                        help="input port allowed to reach a coarse gate's enable pins through logic alone, "
+                             "besides the clocks, resets and test enable")
     parser.add_argument("--patch", type=Path, help="unified diff applied to a copy of the RTL before it is read")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "coarse_gate_proof",
                         help="folder for intermediate files, emptied first")
@@ -601,7 +633,7 @@ def check(args, root, build, log):
     netlist = Netlist(module, blackbox_modules)
 
     # clock tree
-    elements, untraced = trace_clocks(netlist)
+    elements, untraced, clock_ports = trace_clocks(netlist)
     for name, pin, root_driver in untraced:
         log.write(f"UNTRACED  clock pin {pin} of {name} is driven by {root_driver}")
     gates = [name for name, cell in netlist.cells.items() if cell["type"] == GATE_CELL]
@@ -629,7 +661,15 @@ def check(args, root, build, log):
             notes.append(f"{name}.{port} released")
     log.write("assumed: " + ", ".join(notes) + ", asynchronous reset and load pins of the checked flops inactive")
 
-    failed = 0
+    # port rule
+    exempt = {*clock_ports, *(port for port, _ in resets), args.test_enable, *args.allowed_input}
+    inputs = {name for name, port in netlist.module["ports"].items() if port["direction"] == "input"}
+    unknown = sorted(set(args.allowed_input) - inputs)
+    if unknown:
+        raise CheckError(f"--allowed-input names {', '.join(unknown)}, which is not an input port of {top}")
+    log.write(f"inputs allowed to reach a coarse enable through logic alone: {', '.join(sorted(exempt & inputs))}")
+
+    failed, changing, from_ports, empty = 0, 0, 0, 0
     for gate in coarse:
         flops, macros, fine = [], [], set()
         for name, pin, chain in elements:
@@ -661,8 +701,11 @@ def check(args, root, build, log):
                 flop_assumptions.append((bits, inactive * len(bits)))
         if not flops and not macros:
             failed += 1
+            empty += 1
             log.write(f"FAIL  {gate}  nothing is clocked below this gate")
             continue
+        reaching = {pin: sorted(ports_reaching(netlist, netlist.cells[gate]["connections"][pin]) - exempt)
+                    for pin in ("GATE", "SCE")}
         direct = sum(1 for _, chain in flops if not chain)
         bits = sum(len(netlist.cells[name]["connections"]["Q"]) for name, _ in flops)
         summary = (f"{gate}  flops {len(flops)} ({bits} bits), direct {direct}, behind fine gates {len(flops) - direct}, "
@@ -673,11 +716,18 @@ def check(args, root, build, log):
             log.write(f"  {gate}  macro {name} {pin}  {' > '.join(chain) or 'direct'}", echo=False)
         problem, support = build_problem(netlist, gate, flops, macros, flop_assumptions)
         verdict, model = solve(problem, f"proof_{coarse.index(gate)}", gate, build, args.timeout)
-        if verdict == "pass":
+        if verdict == "pass" and not any(reaching.values()):
             log.write(f"PASS  {summary}")
             continue
         failed += 1
         log.write(f"FAIL  {summary}")
+        for pin, ports in reaching.items():
+            if ports:
+                log.write(f"  input port  {', '.join(ports)} reaches {pin} through logic alone")
+        from_ports += any(reaching.values())
+        if verdict == "pass":
+            continue
+        changing += 1
         for index, (name, chain) in enumerate(flops):
             if model[f"flop{index}_fire"] == "1":
                 path = f" behind {', '.join(chain)}" if chain else " direct"
@@ -690,10 +740,12 @@ def check(args, root, build, log):
             log.write(f"  enable input  {label} = {value(model[f'support{index}'])}")
 
     if failed:
-        log.write(f"COARSE-GATE FAIL  {failed} of {len(coarse)} coarse gates let a flop or macro change while off")
+        log.write(f"COARSE-GATE FAIL  {failed} of {len(coarse)} coarse gates fail, {changing} let a flop or macro change "
+                  f"while off, {from_ports} take an input port into the enable through logic alone"
+                  + (f", {empty} clock nothing" if empty else ""))
     else:
         log.write(f"COARSE-GATE PASS  {len(coarse)} coarse gates, no flop or macro below them changes while they are off "
-                  f"({flop_count} flops traced)")
+                  f"and no input port reaches their enables through logic alone ({flop_count} flops traced)")
     return failed
 
 
