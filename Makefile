@@ -39,7 +39,7 @@ rom:
 # did.
 SIGNOFF_OUT := build/signoff/candytuft_mf
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift gds-layers gated-flops multiplier-toggles power-ratio
+OWN_CHECKS := check-floorplan check-floorplan-routed four-state coarse-gate-proof scan-shift gds-layers gated-flops multiplier-toggles power-ratio
 
 .PHONY: signoff own-checks
 signoff:
@@ -53,6 +53,19 @@ signoff:
 	wait $$signoff_pid || status=1; \
 	cat build/logs/signoff.log; \
 	$(MAKE) --no-print-directory grid-current ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory run-reports THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# Figures for the run record that judge nothing: cells by stage, wires the
+# ECO stage moved, the idle trunk by unit, SRAM clock arrival and pictures
+.PHONY: run-reports
+run-reports:
+	status=0; \
+	$(MAKE) --no-print-directory cell-account THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-wire-diff THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory trunk-split FINAL_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory sram-clocks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory pictures THREADS=$(THREADS) || status=1; \
+	exit $$status

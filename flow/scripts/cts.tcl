@@ -195,10 +195,28 @@ set smaller_sizes {
   sg13g2_buf_4 {sg13g2_buf_2}
 }
 set downsized 0
+# The buffers from the pin to the coarse gates keep the builder's sizes.
+# They are a few dozen, and downsized they put up to 0.8 ns into the
+# insertion delay of every unit (clock stage of run r20).
+set coarse_path [dict create]
+foreach gate [coarse_gates] {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $coarse_path [[$driver getInst] getName]] ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    dict set coarse_path [[$driver getInst] getName] 1
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+utl::info FLW 59 "[dict size $coarse_path] always-on clock buffers lead to the coarse gates"
+
 foreach inst [lreverse [always_on_buffers]] {
   set master [[$inst getMaster] getName]
   set net [[$inst getFirstOutput] getNet]
-  if {![dict exists $smaller_sizes $master] || $net eq "NULL"} {
+  if {![dict exists $smaller_sizes $master] || $net eq "NULL" || [dict exists $coarse_path [$inst getName]]} {
     continue
   }
   foreach size [dict get $smaller_sizes $master] {
@@ -398,8 +416,11 @@ repair_clock_slew -placement
 
 # SRAM clock taps
 # Each macro gets its own buffer beside its clock pins, fed from the point of
-# the tree above the gates whose arrival comes closest to 0.75 ns before the
-# registers' mean. The estimate of the new buffer and its wire is corrected
+# the tree above the gates whose arrival comes closest to 0.9 ns before the
+# registers' mean, the early end of the specification's 0.5 to 1 ns, since
+# the SRAM inputs then need the fewest hold cells (run r20's clock stage:
+# 917 hold cells with the macros 0.57 to 0.87 ns ahead, 576 with them 1.1
+# to 1.8 ns ahead). The estimate of the new buffer and its wire is corrected
 # from the arrival it gives, and the tap is chosen again up to three times.
 proc tree_taps {net taps_name} {
   upvar $taps_name taps
@@ -434,7 +455,7 @@ dict for {entry pins} [clk_branches] {
   lappend registers {*}$pins
 }
 set register_mean [branch_arrival $registers]
-set sram_target [expr {$register_mean - 0.75}]
+set sram_target [expr {$register_mean - 0.9}]
 set taps {}
 tree_taps [[$block findBTerm clk] getNet] taps
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -530,10 +551,27 @@ dict for {inst pins} $sram_clock_pins {
     set offset [expr {$register_mean - $reached}]
     utl::info FLW 51 [format "%s: tap %s, clock %.3f ns ahead of the registers" \
       [$inst getName] [$tap_net getName] $offset]
-    if {$offset >= 0.6 && $offset <= 0.9} {
+    if {$offset >= 0.75 && $offset <= 1.0} {
       break
     }
     set buffer_delay [expr {$buffer_delay + $reached - $best_estimate}]
+  }
+
+  # Behind the coarse gates the registers sit later than any always-on tap
+  # can reach, so a macro that is still too early gets delay cells ahead of
+  # its buffer. They toggle in every cycle, like the buffer itself.
+  for {set delays 0} {$offset > 1.0 && $delays < 3} {incr delays} {
+    set name [lindex [split [$inst getName] .] 0]_clock_delay_$delays
+    lassign [$buffer getLocation] buffer_x buffer_y
+    insert_buffer -buffer_cell [delay_cell [expr {$offset - 0.9}]] \
+      -load_pins [list [sta_pin [$buffer findITerm A]]] \
+      -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_clk
+    detailed_placement
+    estimate_parasitics -placement
+    set offset [expr {$register_mean - [mean [lmap pin $pins {arrival $pin}]]}]
+    utl::info FLW 58 [format "%s: delay cell %s, clock %.3f ns ahead of the registers" \
+      [$inst getName] $name $offset]
   }
 }
 
