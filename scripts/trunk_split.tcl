@@ -182,10 +182,16 @@ proc mark_below {net} {
   }
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[$pin isInputSignal] && [is_clock_buffer [[$inst getMaster] getName]]
-        && ![dict exists $clock_network [$inst getName]]} {
+    if {![$pin isInputSignal] || [dict exists $clock_network [$inst getName]]} {
+      continue
+    }
+    if {[is_clock_buffer [[$inst getMaster] getName]]} {
       dict set clock_network [$inst getName] 1
       mark_below [[$inst getFirstOutput] getNet]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$pin getMTerm] getName] eq "CLK"} {
+      # a fine gate below a coarse gate, which report_power counts as clock
+      dict set clock_network [$inst getName] 1
+      mark_below [[$inst findITerm GCLK] getNet]
     }
   }
 }
