@@ -9,22 +9,38 @@ registers are in the interface description.
 
 Figures come from layout runs and change with every new layout. Each table
 therefore has a Run column, and the figures of one run are replaced together.
-Run r18 is the run of record. It is the layout of the frozen RTL (commit
-0fbb48b) by the flow of commit 7e45818, on the outline fixed at RTL freeze,
-made by one ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` from a clean
-checkout with the full sign-off run. The checkout was fast-forwarded from
-5b8e08c to 7e45818 during routing, before the ECO stage began, and those
-commits change only the ECO stage. The hand-off views described here were
-built from r18. A few figures that r18 did not measure are still those of
-an earlier run, and each names its run. Where a figure can be read from a
-view, the view is named.
+Run r21 is the run of record of release 1.3. It is the layout of the RTL of
+commit 8dab0a5, which adds the coarse unit clock gates, by the flow of commit
+f02ed9b, on the outline fixed at RTL freeze, made by one ``make signoff
+THREADS=11`` with the full sign-off run (``--record``). The hand-off views
+described here were built from r21. Where a figure can be read from a view,
+the view is named.
 
-r18 differs from r16, the layout of release 1.1, in the clock tree and in
-the ECO stage. The clock stage now downsizes the always-on clock buffers
-before it balances the branches, so the tree is about 1 ns slower at the
-slow corner (see Clocks). The ECO stage then repaired hold on the routed
-database with 81 delay cells. Every figure that a chip-level clock tree or
-hold budget uses has changed with it.
+Some figures are still those of an earlier run, because r21 did not measure
+them. Each names its run:
+
+- the view checks' self-test and its bad Liberty view (r18), because
+  ``make signoff`` does not run ``make views-selftest`` and it was not run
+  on r21,
+- the worked example of the raw model's optimism at ``s_axis_tvalid`` and
+  ``m_axis_tvalid`` (r18), because the r21 reports do not give the slack
+  without derates and ``make views`` deletes the raw models when it
+  ends,
+- the release check (``signoff run --release``, r18), which has no report
+  in the r21 build,
+- the IR drop of the r05 layout and the split cuts of r10, and the power
+  figures with sign-off's extraction (r05), which are history and have not
+  been measured again.
+
+r21 differs from r18, the layout of release 1.2, in the ``clk`` tree. Each
+large unit (forward engine, inverse engine, detector, loader, and pairing
+with the output slice) now has a coarse clock gate at the head of its
+branch, ahead of the fine gates, so the whole branch stops while the unit is
+idle. The clock stage keeps the size of the always-on buffers from the pin
+to the coarse gates and now also balances the ``cpu_clk`` registers. The
+mean ``clk`` insertion is lower at slow and typical and slightly higher at
+fast, and the ``cpu_clk`` spread has almost gone (see Clocks). Every figure
+that a chip-level clock tree or hold budget uses has changed with it.
 
 Views
 -----
@@ -64,8 +80,9 @@ repository.
      - the block's constraints for each mode and corner, standing alone
    * - Power
      - ``power/summary.txt`` and the reports beside it
-     - standard-cell and macro power at idle, quarter and full load, and the
-       share of flops behind clock gates
+     - standard-cell and macro power at idle, quarter and full load, the
+       clock network's share by part, and the share of flops behind clock
+       gates
 
 The corners are slow (1.08 V, 125 °C), typical (1.2 V, 25 °C) and fast
 (1.32 V, −40 °C for the cells and −55 °C for the SRAMs, whose fast view the
@@ -79,9 +96,9 @@ its registers, which needs the sign-off installation. The chip has none, so
 resolved on this layout at each corner, and the first line of every such
 file names its generator. The figure is the budget plus the clock arrival at
 the reference register for an input, and the budget minus that arrival for
-an output. For example, at the slow corner of r18 the ``clk`` reference pin
-is reached 3.7018 ns early and 4.0915 ns late, so the beam input's 5.53 ns
-becomes ``-max 9.6215`` and its 0 ns becomes ``-min 3.7018``. The figures
+an output. For example, at the slow corner of r21 the ``clk`` reference pin
+is reached 3.4949 ns early and 3.8627 ns late, so the beam input's 5.53 ns
+becomes ``-max 9.3927`` and its 0 ns becomes ``-min 3.4949``. The figures
 differ by corner, so each corner has its own SDC.
 
 ``make views`` checks the views it writes:
@@ -108,10 +125,10 @@ view with four arcs moved by 30 ps, as listed in
 ``tests/cases/views_optimistic/shifts.tsv``: the setup constraint of
 ``s_axis_tvalid`` and the hold constraint of ``m_axis_tready`` are lowered,
 the clock to output of ``m_axis_tvalid`` is made earlier and that of
-``reg_ack`` later. The self-test is not part of ``make signoff``. Run on the
-views written again from the r18 database, every check failed on its bad
-input with its own message, and the optimistic view failed at exactly those
-four ports, each for rising and falling data.
+``reg_ack`` later. The self-test is not part of ``make signoff`` and was
+not run on r21. Run on the views written again from the r18 database, every
+check failed on its bad input with its own message, and the optimistic view
+failed at exactly those four ports, each for rising and falling data.
 
 Outline and placement
 ---------------------
@@ -130,25 +147,25 @@ angles.
      - Run
    * - Die (LEF ``SIZE``), the outline fixed at RTL freeze
      - 2,186.40 × 1,459.08 µm
-     - r18
+     - r21
    * - Core (rows of the final DEF)
      - 2,166.24 × 1,436.40 µm
-     - r18
+     - r21
    * - Core margins
      - 10.08 µm west and east, 11.34 µm south and north
-     - r18
+     - r21
 
 The block uses Metal1 to TopMetal1 over its whole outline, and the chip
 routes over it only on TopMetal2. The LEF view's obstructions stop at
 y = 1,448.37 µm, where the block's highest shape ends, which leaves a strip
-of 10.71 µm along the north edge unobstructed (r18). The chip must still
+of 10.71 µm along the north edge unobstructed (r21). The chip must still
 keep its routing on Metal1 to TopMetal1 out of that strip. The block asks
 for no placement halo of its own, because its rows stop at the core
 margins. The chip keeps room in front of the west, east and south pin
 ranges to reach the pins on their layers.
 
-The project's floorplan checks pass on r18, placed and routed, with 52.9%
-and 56.5% utilization. They hold the outline, pin sides and layers, macro
+The project's floorplan checks pass on r21, placed and routed, with 52.9%
+and 56.7% utilization. They hold the outline, pin sides and layers, macro
 placement and keep-outs given here.
 
 Pins
@@ -170,38 +187,38 @@ position is the pin's centre, measured along its edge from the die origin.
      - west, beside the loader strip
      - Metal3
      - y = 908.46 to 939.54
-     - r18
+     - r21
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``
      - east, beside the output register slice
      - Metal3
      - y = 701.82 to 757.26
-     - r18
+     - r21
    * - ``reg_*``, ``scan_in``, ``scan_out``
      - south, east of the macros
      - Metal2
      - x = 1,739.04 to 1,831.20
-     - r18
+     - r21
    * - ``clk``
      - south
      - Metal2
      - x = 1,823.52
-     - r18
+     - r21
    * - ``cpu_clk``
      - south
      - Metal2
      - x = 1,781.28
-     - r18
+     - r21
    * - ``rst_n``, ``cpu_rst_n``
      - south
      - Metal2
      - x = 1,758.24 and 1,740.00
-     - r18
+     - r21
    * - ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - x = 1,804.32 and 1,820.64
-     - r18
+     - r21
 
 The north edge has no pins. Every signal port has a buffer inside the block,
 and the SDC times it with an sg13g2_buf_4 driver outside and a load of
@@ -223,20 +240,20 @@ TopMetal2 is not used in the block and belongs to the chip.
      - Run
    * - TopMetal1 straps
      - 29 VDD and 28 VSS, 2.2 µm wide
-     - r18
+     - r21
    * - Pitch of each net
      - 75.6 µm
-     - r18
+     - r21
    * - First strap centres
      - VDD at x = 23.68 µm, VSS at x = 61.48 µm
-     - r18
+     - r21
    * - Last strap centres
      - VDD at x = 2,140.48 µm, VSS at x = 2,102.68 µm
-     - r18
+     - r21
    * - Strap length
      - y = 11.12 to 1,447.96 µm (seven VSS straps reach down to 10.71 µm,
        five of them up to 1,448.37 µm)
-     - r18
+     - r21
 
 The chip feeds the block where its TopMetal2 straps cross these. For the
 block's IR drop analysis we assume horizontal TopMetal2 straps every 100 µm,
@@ -244,7 +261,7 @@ alternating VDD and VSS, with the first VDD strap 50 µm above the block's
 lower die edge. Each net then has a strap every 200 µm, seven of them over
 the block (VDD at y = 50 to 1,250 µm, VSS at y = 150 to 1,350 µm). A feed
 point at every crossing gives 203 points for VDD over its 29 straps and 196
-for VSS over its 28, and the r18 sign-off run fed the grid at exactly these
+for VSS over its 28, and the r21 sign-off run fed the grid at exactly these
 points. The chip may shift this pattern. A coarser TopMetal2 pitch must be
 checked again with the block's grid.
 
@@ -262,15 +279,16 @@ its TopMetal2 straps, to the remainder of its total.
      - Run
    * - VDD
      - 3% (36 mV)
-     - 0.10% (1.22 mV)
-     - r18 sign-off, block power 28.5 mW
+     - 0.14% (1.70 mV)
+     - r21 sign-off, block power 28.87 mW
    * - VSS
      - 3% (36 mV)
-     - 0.10% (1.17 mV)
-     - r18 sign-off, block power 28.5 mW
+     - 0.13% (1.51 mV)
+     - r21 sign-off, block power 28.87 mW
 
-Both rails are well within the block's share. The analysis is static, with
-ideal supplies at the feed points. The r05 layout, on the smaller outline of
+Both rails are well within the block's share. The drop rose from 0.10% on
+both rails in r18, at 28.5 mW. The analysis is static, with ideal supplies
+at the feed points. The r05 layout, on the smaller outline of
 that time, had given 3.34% on VSS, because the Metal1 rails under the Metal5
 straps reached TopMetal1 through a single 4-cut stack each. The grid now ties
 them every 37.8 µm with split cuts (run r10).
@@ -318,79 +336,82 @@ shown, to the five decimals that the view writes).
      - Run
    * - ``clk``
      - slow
-     - 3.8967
-     - 3.6186
-     - 4.6465
-     - 1.0279
-     - 2.7302
-     - 2.54327, 4.45956
-     - r18
+     - 3.6788
+     - 3.3946
+     - 4.7137
+     - 1.3191
+     - 2.4420
+     - 2.23541, 4.50711
+     - r21
    * - ``clk``
      - typical
-     - 2.3894
-     - 2.2265
-     - 2.8551
-     - 0.6287
-     - 1.6477
-     - 1.54681, 2.75424
-     - r18
+     - 2.3131
+     - 2.1340
+     - 2.9989
+     - 0.8650
+     - 1.4947
+     - 1.38276, 2.88705
+     - r21
    * - ``clk``
      - fast
-     - 1.5264
-     - 1.4244
-     - 1.8399
-     - 0.4155
-     - 1.0216
-     - 0.96945, 1.78776
-     - r18
+     - 1.5476
+     - 1.4216
+     - 2.0434
+     - 0.6218
+     - 0.9481
+     - 0.88804, 1.98331
+     - r21
    * - ``cpu_clk``
      - slow
-     - 0.8128
-     - 0.3390
-     - 0.8946
-     - 0.5556
+     - 0.8468
+     - 0.8379
+     - 0.8618
+     - 0.0240
      - none
-     - 0.28828, 0.84388
-     - r18
+     - 0.79195, 0.81592
+     - r21
    * - ``cpu_clk``
      - typical
-     - 0.5133
-     - 0.2093
-     - 0.5666
-     - 0.3573
+     - 0.5356
+     - 0.5287
+     - 0.5405
+     - 0.0117
      - none
-     - 0.18061, 0.53788
-     - r18
+     - 0.50250, 0.51423
+     - r21
    * - ``cpu_clk``
      - fast
-     - 0.3418
-     - 0.1393
-     - 0.3781
-     - 0.2388
+     - 0.3583
+     - 0.3509
+     - 0.3631
+     - 0.0122
      - none
-     - 0.12332, 0.36209
-     - r18
+     - 0.33611, 0.34832
+     - r21
 
-In r18 ``clk`` reaches 4,916 registers and 12 SRAM clock pins, and
+In r21 ``clk`` reaches 4,914 registers and 12 SRAM clock pins, and
 ``cpu_clk`` 84 registers. The Liberty views carry this latency in their arcs,
 so the chip times the block's ports from the ``clk`` and ``cpu_clk`` pins.
 
-The ``clk`` tree is about 1 ns slower at the slow corner than in r16,
-because its always-on buffers are now downsized. Its mean arrival grew from
-2.8735 to 3.8967 ns at slow, from 1.8084 to 2.3894 ns at typical and from
-1.2160 to 1.5264 ns at fast, and the Liberty maximum at slow from 3.55603
-to 4.45956 ns. The ``cpu_clk`` means grew by 0.03 to 0.10 ns. A chip-level
-tree or hold budget set up for the r16 figures must be set up again. The
-clock stage's own report gives a mean of 4.285 ns at slow for r18 (3.216 ns
-for r16), because it takes the late arrival on placement parasitics. For
-the chip, the figures of the views above apply.
+The ``clk`` tree now has five coarse clock gates, one per large unit, ahead
+of the fine gates, so the branch of an idle unit stops as a whole. Its mean
+arrival went down from 3.8967 ns in r18 to 3.6788 ns at slow and from 2.3894
+to 2.3131 ns at typical, and went up from 1.5264 to 1.5476 ns at fast. The
+spread is wider than in r18 (1.319 against 1.028 ns at slow), and the
+earliest SRAM pin is reached earlier (2.442 against 2.730 ns at slow). The
+Liberty minimum at slow fell from 2.54327 to 2.23541 ns and the maximum rose
+from 4.45956 to 4.50711 ns. A chip-level tree or hold budget set up for the
+r18 figures must be set up again. The clock stage's own report gives a mean
+of 4.199 ns at slow for r21 (4.285 ns for r18), because it takes the late
+arrival on placement parasitics. For the chip, the figures of the views
+above apply.
 
-The ``cpu_clk`` spread is much wider than in r06 (0.556 ns in r18 against
-0.067 ns at the slow corner), because its earliest register is reached
-0.47 ns ahead of the mean. The port-skew items of the r18 sign-off run name
-that register as ``u_reg_cpu/u_busy_sync.sync_out`` at every corner of
-``func`` and hold it within the limit (0.474 ns against 0.75 ns at slow).
-Why the tree reaches it early has not been looked into.
+The ``cpu_clk`` registers now lie within 0.024 ns of each other at slow,
+against 0.556 ns in r18, because the clock stage balances them too. In r18
+the spread came from ``u_reg_cpu/u_busy_sync.sync_out``, which was reached
+0.47 ns ahead of the mean. The port-skew items of the r21 sign-off run give
+0.015 ns for ``cpu_clk`` against the limit of 0.75 ns, and 0.463 ns for
+``clk`` against 0.5 ns, both in ``func`` at slow.
 
 Resets
 ------
@@ -431,8 +452,8 @@ period of its clock and does not check hold on it. The Liberty views carry
 that bound in the setup arc of each reset pin, which the correction under
 Port timing raises to give the netlist's slack under the bound. A chip
 that times the resets by these arcs without the SDC's bound will see them
-pessimistic by about the clock latency at the synchronizers (3.5 ns at
-slow).
+pessimistic by about the clock latency at the synchronizers (3.4 ns at
+slow in r21).
 
 Port timing
 -----------
@@ -464,10 +485,10 @@ period in ``func``, and every data port gets 20 ns in ``shift``.
 The table gives the worst slack of each port group as the Liberty views
 give it, read back with the corner's standalone SDC
 (``reports/ports_func_CORNER_liberty.rpt``). Every group meets its budget at
-every corner. These are the corrected views described below, written again
-from the r18 database, and they give the netlist's slack to within 0.1 ps.
-In r18 the standalone SDC of each mode and corner gave the same slack as the
-block's own SDC at all 200 data ports, to within 0.05 ps.
+every corner. These are the corrected views described below, as r21 wrote
+them, and they give the netlist's slack to within 0.1 ps. In r21 the
+standalone SDC of each mode and corner gave the same slack as the block's
+own SDC at all 200 data ports, to within 0.06 ps.
 
 .. list-table:: Port slack from the Liberty views, setup / hold (ns)
    :header-rows: 1
@@ -478,55 +499,55 @@ block's own SDC at all 200 data ports, to within 0.05 ps.
      - Fast
      - Run
    * - ``s_axis`` data, TUSER, TLAST, TVALID
-     - 0.609 / 0.419
-     - 1.430 / 0.232
-     - 1.899 / 0.117
-     - r18
+     - 0.751 / 0.292
+     - 1.507 / 0.155
+     - 1.940 / 0.069
+     - r21
    * - ``s_axis_tready``
-     - 1.281 / 1.180
-     - 1.890 / 0.653
-     - 2.217 / 0.384
-     - r18
+     - 0.739 / 1.681
+     - 1.546 / 0.964
+     - 1.991 / 0.589
+     - r21
    * - ``m_axis`` data, TLAST, TVALID
-     - 4.302 / 0.261
-     - 4.527 / 0.146
-     - 4.645 / 0.077
-     - r18
+     - 3.102 / 0.827
+     - 3.759 / 0.510
+     - 4.119 / 0.336
+     - r21
    * - ``m_axis_tready``
-     - 1.397 / 0.825
-     - 2.739 / 0.512
-     - 3.471 / 0.323
-     - r18
+     - 1.440 / 0.948
+     - 2.768 / 0.556
+     - 3.493 / 0.323
+     - r21
    * - ``reg_*`` inputs
-     - 11.516 / 0.755
-     - 12.084 / 0.444
-     - 12.399 / 0.279
-     - r18
+     - 11.142 / 0.769
+     - 11.837 / 0.456
+     - 12.225 / 0.289
+     - r21
    * - ``reg_ack``, ``reg_rdata``
-     - 12.119 / 0.459
-     - 12.473 / 0.263
-     - 12.671 / 0.155
-     - r18
+     - 12.286 / 0.446
+     - 12.570 / 0.257
+     - 12.731 / 0.148
+     - r21
    * - ``scan_in[0:6]``
-     - 1.700 / 0.523
-     - 2.591 / 0.261
-     - 3.081 / 0.127
-     - r18
+     - 2.098 / 0.428
+     - 2.844 / 0.214
+     - 3.242 / 0.090
+     - r21
    * - ``scan_out[0:6]``
-     - 2.404 / 0.343
-     - 3.015 / 0.178
-     - 3.351 / 0.092
-     - r18
+     - 2.611 / 0.803
+     - 3.156 / 0.457
+     - 3.459 / 0.273
+     - r21
    * - ``scan_in[7]``
-     - 10.473 / 0.860
-     - 10.970 / 0.504
-     - 11.248 / 0.307
-     - r18
+     - 10.473 / 0.868
+     - 10.958 / 0.522
+     - 11.235 / 0.320
+     - r21
    * - ``scan_out[7]``
-     - 10.862 / 0.747
-     - 11.224 / 0.425
-     - 11.414 / 0.253
-     - r18
+     - 10.998 / 0.603
+     - 11.299 / 0.339
+     - 11.460 / 0.202
+     - r21
 
 The same check times the netlist with the block's own SDC and the views'
 SPEF, as sign-off does, and compares the two port by port, for rising and
@@ -585,52 +606,53 @@ own.
      - Fast
      - Run
    * - ``s_axis`` inputs
-     - +0.233 / +0.330
-     - +0.151 / +0.194
-     - +0.107 / +0.119
-     - r18
+     - +0.229 / +0.325
+     - +0.154 / +0.190
+     - +0.111 / +0.118
+     - r21
    * - ``m_axis_tready``
-     - +0.127 / +0.294
-     - +0.086 / +0.170
-     - +0.062 / +0.101
-     - r18
+     - +0.116 / +0.276
+     - +0.085 / +0.160
+     - +0.066 / +0.100
+     - r21
    * - ``reg_*`` inputs
-     - +0.085 / +0.098
-     - +0.052 / +0.059
-     - +0.035 / +0.038
-     - r18
+     - +0.077 / +0.099
+     - +0.048 / +0.060
+     - +0.032 / +0.039
+     - r21
    * - ``m_axis`` outputs
      - +0.073 / −0.066
-     - +0.035 / −0.031
-     - +0.013 / −0.012
-     - r18
+     - +0.032 / −0.029
+     - +0.011 / −0.010
+     - r21
    * - ``s_axis_tready``
      - +0.073 / −0.066
-     - +0.035 / −0.032
-     - +0.013 / −0.012
-     - r18
+     - +0.032 / −0.029
+     - +0.011 / −0.010
+     - r21
    * - ``reg_ack``, ``reg_rdata``
-     - +0.033 / −0.029
-     - +0.019 / −0.016
-     - +0.010 / −0.008
-     - r18
+     - +0.031 / −0.028
+     - +0.017 / −0.016
+     - +0.010 / −0.009
+     - r21
    * - ``rst_n``, ``cpu_rst_n``
-     - +3.521 / none
-     - +2.159 / none
-     - +1.385 / none
-     - r18
+     - +3.370 / none
+     - +2.117 / none
+     - +1.425 / none
+     - r21
 
-The raw models are the views that r18 handed off. Their optimism grows
-with the clock latency inside the block and is largest at the slow corner.
-These figures are per port and data edge, so they are slightly above the
-group-worst figures given for r18 before the correction (0.222 ns of setup
-and 0.289 ns of hold at the beam inputs at slow). The resets are bounded by a
+The figures are those of ``reports/model_CORNER_correction.rpt``, because
+``make views`` deletes the raw models when it ends. The
+optimism grows with the clock latency inside the block and is largest at
+the slow corner. In r18 it was slightly larger at the inputs (0.233 ns of
+setup and 0.330 ns of hold at the beam inputs at slow) and about the same at
+the outputs. The resets are bounded by a
 ``set_max_delay`` that ignores the clock latency, which the raw model's
 setup arcs do not carry, so their optimism is the clock latency at the
 synchronizers.
 
 After the correction every difference lies between −0.1 and +0.1 ps at
-all three corners, the scan ports included (r18,
+all three corners, the scan ports included (r21,
 ``reports/ports_func_CORNER_liberty.rpt``). The table gives the largest and
 smallest difference of each group. At the outputs, setup and hold stand for
 the longest and shortest clock to output.
@@ -648,42 +670,43 @@ the longest and shortest clock to output.
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
-     - r18
+     - r21
    * - ``m_axis_tready``
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
-     - r18
+     - r21
    * - ``reg_*`` inputs
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
-     - r18
+     - r21
    * - ``m_axis`` outputs
+     - 0.0, 0.0 / +0.1, −0.1
+     - 0.0, 0.0 / +0.1, +0.1
      - 0.0, 0.0 / +0.1, 0.0
-     - 0.0, 0.0 / +0.1, +0.1
-     - 0.0, 0.0 / +0.1, +0.1
-     - r18
+     - r21
    * - ``s_axis_tready``
-     - 0.0, 0.0 / +0.1, 0.0
+     - 0.0, 0.0 / −0.1, −0.1
      - 0.0, 0.0 / +0.1, +0.1
-     - 0.0, 0.0 / +0.1, 0.0
-     - r18
+     - 0.0, 0.0 / 0.0, 0.0
+     - r21
    * - ``reg_ack``, ``reg_rdata``
-     - 0.0, 0.0 / 0.0, −0.1
+     - 0.0, 0.0 / +0.1, 0.0
      - 0.0, 0.0 / 0.0, 0.0
      - 0.0, 0.0 / 0.0, 0.0
-     - r18
+     - r21
    * - ``rst_n``, ``cpu_rst_n``
      - 0.0, 0.0 / none
      - 0.0, 0.0 / none
      - 0.0, 0.0 / none
-     - r18
+     - r21
 
-The largest is +0.1 ps of hold at the ``m_axis`` outputs, ``s_axis_tready``
-and ``scan_out[0:6]``, from the five decimals of the Liberty tables. So a
-top level timed with these views needs no margin for them, and the views
-carry no pessimism beyond that rounding. The correction holds for the conditions of the standalone SDC: a
+The largest is +0.1 ps of hold, at the ``m_axis`` outputs, ``s_axis_tready``,
+``reg_ack``, ``reg_rdata`` and ``scan_out[0:6]`` at one corner or more, from
+the five decimals of the Liberty tables. So a top level timed with these
+views needs no margin for them, and the views carry no pessimism beyond that
+rounding. The correction holds for the conditions of the standalone SDC: a
 driver of sg13g2_buf_4 at every input, 10 fF at the outputs and 5% derates.
 The constraints are single figures, so a chip that drives the inputs much
 more slowly, or derates by other than 5%, gets a slightly different result
@@ -704,28 +727,32 @@ shortest clock to output with the SDC's derates.
      - Fast
      - Run
    * - ``s_axis`` inputs, setup / hold constraint
-     - −1.877 / 3.120
-     - −1.158 / 1.923
-     - −0.744 / 1.245
-     - r18
+     - −1.778 / 3.018
+     - −1.145 / 1.912
+     - −0.800 / 1.303
+     - r21
    * - ``m_axis`` data, TLAST, TVALID, clock to output, longest / shortest
-     - 4.644 / 4.188
-     - 2.836 / 2.556
-     - 1.812 / 1.634
-     - r18
+     - 5.615 / 5.032
+     - 3.524 / 3.163
+     - 2.360 / 2.124
+     - r21
    * - ``s_axis_tready``, clock to output, longest / shortest
-     - 5.534 / 4.931
-     - 3.343 / 2.972
-     - 2.110 / 1.885
-     - r18
+     - 5.848 / 5.226
+     - 3.607 / 3.212
+     - 2.358 / 2.109
+     - r21
 
-Against r16, the beam inputs must be held 1.26 ns longer after the ``clk``
-edge at the slow corner (3.120 against 1.858 ns) and 0.40 ns longer at the
-fast one (1.245 against 0.846 ns), and the detection outputs change up to
-1.12 ns later at slow (4.644 against 3.523 ns). The r16 views were not
-corrected, and the correction accounts for 0.29, 0.10 and 0.07 ns of these
-changes. A chip that budgets its own hold at the block's inputs from the
-r16 views must budget again.
+Against r18, the detection outputs change up to 0.97 ns later at the slow
+corner (5.615 against 4.644 ns) and 0.55 ns later at the fast one (2.360
+against 1.812 ns), and ``s_axis_tready`` up to 0.31 ns later at slow (5.848
+against 5.534 ns). Their setup slack at slow fell from 4.302 to 3.102 ns
+and from 1.281 to 0.739 ns, and still meets the budget. The output register
+slice is now clocked below the pairing unit's coarse gate. The output paths
+of r21 were not traced, so how much of the change comes from that gate is
+not known. The beam inputs must be held 0.10 ns less after the ``clk`` edge
+at slow (3.018 against 3.120 ns) and 0.06 ns longer at fast (1.303 against
+1.245 ns). A chip that budgets its own timing at the block's outputs from
+the r18 views must budget again.
 
 Scan
 ----
@@ -743,30 +770,25 @@ crosses domains and no lockup latch is needed.
      - Output
      - Flops
      - Run
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 702 each
-     - r18 placement
-   * - 3, 6
-     - ``clk``
-     - ``scan_in[k]``
-     - ``scan_out[k]``
-     - 703 each
-     - r18 placement
+     - r21 placement
    * - 7
      - ``cpu_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 84
-     - r18 placement
+     - r21 placement
 
 The project's ``scan-shift`` check shifted a pattern through every chain of
-the r18 netlist, and every bit came out after exactly its chain's length.
+the r21 netlist, and every bit of the 4,998 flops came out after exactly its
+chain's length.
 
 In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
-``scan_mode`` high. A full load then takes 703 cycles, 28.1 µs. Every clock
+``scan_mode`` high. A full load then takes 702 cycles, 28.1 µs. Every clock
 gate is open in this mode, and ``scan_mode`` puts the resets under the
 control of their pins. The SDC of mode ``shift`` gives the tester's budgets.
 There is no Liberty view of this mode, so chip-level shift timing uses the
@@ -792,23 +814,23 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - Parasitics
      - Run
    * - idle
-     - 4.083
+     - 3.407
      - 0.002
-     - 13.6% (target 15%)
+     - 11.1% (target 15%)
      - flow's extraction
-     - r18, ``power/summary.txt``
+     - r21, ``power/summary.txt``
    * - quarter load
-     - 10.776
+     - 10.485
      - 0.767
-     - 35.9% (target 40%)
+     - 34.1% (target 40%)
      - flow's extraction
-     - r18, ``power/summary.txt``
+     - r21, ``power/summary.txt``
    * - full load
-     - 29.996
+     - 30.790
      - 10.402
      - 100%
      - flow's extraction
-     - r18, ``power/summary.txt``
+     - r21, ``power/summary.txt``
    * - idle, quarter, full load
      - 8.11, 15.06, 35.05
      - not recorded
@@ -816,20 +838,74 @@ of at most 40%, and at least 92% of flops behind clock gates.
      - sign-off's typical extraction
      - r05
 
-Both ratios meet their targets. The idle ratio was 15.4% in r16, and the
-downsized always-on buffers brought it under 15%. In the idle run of r18,
-71% of the standard-cell power (2.92 of 4.08 mW) is in the clock network,
-and 2.67 mW of that is in the 382 cells of the trunk above the clock gates,
-which keeps toggling while the engines are idle (``power/idle.rpt``). The
-replayed netlist matched the RTL's outputs in every compared cycle of all
-three runs (2,000 idle, 24,000 each at quarter and full load, r18). r18 has
-no figure with sign-off's extraction, so the last row is still that of r05,
-on an older clock tree.
+Both ratios meet their targets. Against r18, idle standard-cell power fell
+from 4.083 to 3.407 mW and the idle ratio from 13.6% to 11.1%, and the
+quarter-load ratio fell from 35.9% to 34.1%. The power summary also gives
+this release's aims of 9% idle and 33% quarter load, which do not decide the
+check. r21 misses both.
 
-4,764 of 5,000 flops (95.3%) are behind clock gates, against the target of
-92% (r18, ``power/summary.txt``). The sign-off command's workload run
-gives 28.53 mW for the whole block at the typical corner, on its own
-extraction (r18, against 28.91 mW in r16 and 33.08 mW in r05).
+The summary splits the clock network of each run as follows. In the idle
+run the unit trunks behind the closed coarse gates draw nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Idle (mW)
+     - Quarter load (mW)
+     - Full load (mW)
+     - Run
+   * - always-on trunk
+     - 281
+     - 2.633
+     - 2.633
+     - 2.633
+     - r21, ``power/summary.txt``
+   * - coarse gates
+     - 5
+     - 0.009
+     - 0.011
+     - 0.016
+     - r21, ``power/summary.txt``
+   * - unit trunks
+     - 194
+     - 0.000
+     - 0.226
+     - 0.904
+     - r21, ``power/summary.txt``
+   * - fine gates
+     - 94
+     - 0.066
+     - 0.090
+     - 0.164
+     - r21, ``power/summary.txt``
+   * - below the fine gates
+     - 1,968
+     - 0.002
+     - 2.030
+     - 8.114
+     - r21, ``power/summary.txt``
+   * - SRAM branches
+     - 8
+     - 0.088
+     - 0.088
+     - 0.088
+     - r21, ``power/summary.txt``
+
+In the idle run the always-on trunk, from the pin to the coarse gates, is
+2.63 of the 3.41 mW of standard-cell power, and it keeps toggling whatever
+the load. In r18 the trunk above the clock gates was 2.67 of 4.08 mW idle.
+The replayed netlist matched the RTL's outputs in every compared cycle of
+all three runs (2,000 idle, 24,000 each at quarter and full load, r21). r21
+has no figure with sign-off's extraction, so the last row of the first
+table is still that of r05, on an older clock tree.
+
+4,872 of 4,998 flops (97.5%) are behind clock gates, against the target of
+92% (r21, ``power/summary.txt``, against 95.3% in r18). The sign-off
+command's workload run gives 28.87 mW for the whole block at the typical
+corner, on its own extraction (r21, against 28.53 mW in r18 and 33.08 mW in
+r05).
 
 Models and estimates
 --------------------
@@ -843,8 +919,8 @@ These figures rest on estimates:
 - The views' SPEF is the flow's nominal extraction, with wire capacitance
   scaled by 1.12 at the slow corner and 0.88 at the fast one, as the flow
   times them. Resistance is not scaled. The sign-off command extracts on its
-  own, and the r18 port slacks have not been compared with its run.
-- The r18 power figures use the flow's extraction (``6_final.spef``), because
+  own, and the r21 port slacks have not been compared with its run.
+- The r21 power figures use the flow's extraction (``6_final.spef``), because
   the own power checks run beside the sign-off run and do not read its
   extraction. They have not been compared with a run on sign-off's
   extraction.
@@ -855,38 +931,43 @@ These figures rest on estimates:
 Open items
 ----------
 
-The sign-off command passes r18. Its log reads::
+The sign-off command passes r21. Its log reads::
 
-    PASS  drc          3 of 3 items passed, 2841 s
+    PASS  drc          3 of 3 items passed, 3566 s
     ...
     SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup and hold are met at every corner in both modes, with +0.609 ns of
-setup slack at the slow corner and +0.038 ns of hold slack at the fast one
-(the figures line of the same log). The static IR drop, clock-pin slew,
-port skew, electrical limits, LVS and DRC pass with them. The release check
-(``signoff run --release``) on the r18 database gave SIGNOFF PASS, 30 checks
-with the recorded figures 18 of 18. Of the project's own checks, the floorplan checks
-(placed and routed), ``four-state``, ``scan-shift``, ``gds-layers``,
-``gated-flops``, ``multiplier-toggles``, ``power-ratio`` (idle 13.6%,
-quarter load 35.9%), ``grid-current`` (worst 15.83% of its limit) and the
-view checks pass on r18, and the make log of its ``make signoff`` shows no
-error. None of these checks misses on r18.
+Setup and hold are met at every corner in both modes, with +0.314 ns of
+setup slack at the slow corner and +0.034 ns of hold slack at the fast one
+(the figures line of the same log). Against r18 (+0.609 and +0.038 ns) the
+setup margin has halved, and its worst path now ends at the enable of a
+clock gate in ``u_reg_core``. The static IR drop, clock-pin slew, port skew,
+electrical limits, LVS and DRC pass with them. The release check
+(``signoff run --release``) has no report for r21. On the r18 database it
+gave SIGNOFF PASS, 30 checks with the recorded figures 18 of 18.
+
+Of the project's own checks, the floorplan checks (placed and routed),
+``four-state``, the coarse gate proof (all five gates), ``scan-shift``,
+``gds-layers``, ``gated-flops``, ``multiplier-toggles``, ``power-ratio``
+(idle 11.1%, quarter load 34.1%), ``grid-current`` (worst 19.59% of its
+limit, against 15.83% in r18) and the view checks pass on r21. The make log
+of its ``make signoff`` shows no error up to the run-record reports, which
+were still running when the log was read.
 
 - The sign-off DRC and LVS treat the two SRAM macros of the kit as black
   boxes, and the DRC did not check density. Density and the insides of the
   macros are left to the chip's own checks.
-- The flow's final report of r18 lists 4 pins over Liberty's fanout limit of
-  8 (``6_final_summary.rpt``). Each of those nets carries 4 to 8 antenna
-  diodes, and without them every pin is within 8 (counted on the final
-  DEF). The sign-off electrical check does not count diodes as fanout and
-  passes, with 8 at its worst pins.
+- The flow's final report of r21 lists 8 pins over Liberty's fanout limit of
+  8 (``6_final_summary.rpt``, 4 in r18). Each of those nets carries 1 to 9
+  antenna diodes, and without them every pin is within 8 (counted on the
+  final DEF). The sign-off electrical check does not count diodes as fanout
+  and passes with no pin over 8.
 - The Liberty views match the netlist only because a correction moves
   their arcs after ``write_timing_model``, which drops the derates. The
   correction is measured with the standalone SDC's driver, load and
   derates, and is not checked under any other.
 - One clock-to-output table serves both the longest and the shortest path
-  of an output. The correction removes the setup optimism, and in r18 this
+  of an output. The correction removes the setup optimism, and in r21 this
   left the hold within 0.1 ps at every output. An output whose longest and
   shortest paths differ would keep the difference as hold optimism, which
   the check reports.
@@ -895,11 +976,11 @@ error. None of these checks misses on r18.
 - The LEF view leaves a 10.71 µm strip along the north edge without
   obstructions.
 - ``make signoff`` does not run ``make views-selftest``, so a run of record
-  shows the view checks failing on bad inputs only when it is run apart
-  (done for r18).
+  shows the view checks failing on bad inputs only when it is run apart.
+  This was done for r18 and not for r21.
 - The power reports do not record which parasitics they were measured with.
   The power summary names them only when ``FINAL_SPEF`` is given to
-  ``make views``. ``make signoff`` gives it, and r18 was measured with
+  ``make views``. ``make signoff`` gives it, and r21 was measured with
   ``build/candytuft_mf/6_final.spef``.
 - ``make views`` collects the results of ``make power-ratio`` and
   ``make gated-flops`` and fails without them, so those checks must run on

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record here. ``signoff.csv`` holds
-the main figures of r18 as the sign-off command wrote them with
+the main figures of r21 as the sign-off command wrote them with
 ``--record``; later runs must stay within 2% of it. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
@@ -211,3 +211,43 @@ uncertainty unless a record says otherwise.
      - 0 (sign-off DRC, LVS, antenna)
      - 0.773 cells, 56.5% utilization
      - 49,192 placed; GDS as r18 apart from dates
+   * - ``r20`` coarse unit gates, clock stage, every always-on buffer downsized
+     - 8dab0a5 with the clock stage of 7db3b12
+     - clock stage, power ratio 9.9% idle; first global route, then stopped
+     - +0.074 (clock stage); −1.164 (first global route)
+     - 0
+     - +0.041 fast (clock stage)
+     - not run
+     - not run
+     - not recorded
+     - insertion 5.243 ns mean at slow
+   * - ``r21`` run of record, ``make signoff`` from a clean checkout
+     - f02ed9b
+     - sign-off, SIGNOFF PASS; every own check passes (idle 11.1%, quarter 34.1%)
+     - +0.314 (sign-off, max RC)
+     - 0
+     - met; +0.034 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, LVS, antenna)
+     - 0.779 cells, 56.7% utilization
+     - 49,485 placed
+   * - ``r22`` r21 with shared delay cells on the always-on side, on r21's placement
+     - f02ed9b and ``r22_r23_clock_stage_attempts.diff``
+     - clock stage; power ratio 10.2% idle
+     - +0.044 (clock stage, after repair)
+     - 0
+     - +0.048 fast (clock stage)
+     - not run
+     - not run
+     - not recorded
+     - 492 balance cells
+   * - ``r23`` r22 with the coarse gates on earlier taps, on r21's placement
+     - f02ed9b and ``r22_r23_clock_stage_attempts.diff``
+     - clock stage; power ratio 9.7% idle, 33.1% quarter
+     - +0.037 (clock stage, after repair)
+     - 0
+     - +0.046 fast (clock stage)
+     - not run
+     - not run
+     - not recorded
+     - insertion 3.690 ns mean at slow
