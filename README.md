@@ -7,63 +7,106 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Routed layout of run r18](runs/images/r18_final_layout.png)
+![Routed layout of run r21, with the SRAM macros named](runs/images/r21_layout_named.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `release-1.2`. Its layout is run r18,
-made by one `make signoff THREADS=11 SIGNOFF_FLAGS=--record` from a clean
-checkout of the flow at commit 7e45818 (RTL frozen at commit 0fbb48b, on
-the outline fixed at RTL freeze). The checkout began at 5b8e08c and was
-fast-forwarded to 7e45818 while the routing stage ran, and only the ECO
-stage's script changed in between, as the run record explains. Run r19,
-the same command from a clean checkout of the tagged commit, repeated r18
-exactly (the same sign-off and own-check figures, and the same GDS apart
-from its header dates). The commits after 7e45818 add run
-records, documents and a help-text fix in the drop-map script. The figures
-below come from run r18.
+Release 1.3 is the commit tagged `release-1.3`. Its layout is run r21, made
+by one `make signoff THREADS=11 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit f02ed9b, with `build/` a link to an empty cache folder
+and no change to the checkout during the run. Its RTL adds a coarse clock
+gate to each large unit (commit 8dab0a5), on the outline fixed at RTL
+freeze. The commits after f02ed9b add run records, documents and a fix of
+the trunk-split report script (fc4b32a). The figures below come from run
+r21.
 
 The block is **signed off**: the sign-off command gave SIGNOFF PASS, with
 all 29 applicable checks passing and nothing in `signoff/pending`, and
-every one of the project's own checks passes, so `make signoff` ends
-without an error. The release check (`signoff run --release`, from a
-clean checkout of commit c026e05 whose `runs/signoff.csv` holds r18's
-recorded figures) gave SIGNOFF PASS on the same database, 30 checks with
-the record 18 of 18. Release 1.1 (run r16, idle power 15.4% of
-full load against 15%) and release 1.0 (run r10, SIGNOFF OPEN) are
-superseded. The run records are in `runs/`.
+every one of the project's own checks passes. `make signoff` still ended
+with an error, in its last step, the run-record reports: the trunk split
+took the fine gates below a coarse gate for logic and stopped. It was fixed
+after the run and run again on r21's database. Release 1.2 (run r18, idle 13.6% of full load) is
+superseded. It is rebuilt from its tag with `git checkout release-1.2` and
+`make signoff THREADS=11` into an empty `build/`, which repeated r18
+exactly in run r19.
+
+This release aimed at idle power of at most 9% and quarter-load power of
+at most 33% of full load, with full-load power no higher than release
+1.2's. It reaches 11.1% and 34.1%, with full load 2.6% higher (30.79 mW
+against 30.00 in the own check). Three trees were tried at the clock stage
+(runs r20, r21 and r23, `runs/r20_r23_coarse_gate_clock_stage.rst`), and
+the best came to 9.7% there. What limits them is the always-on part of the
+tree: the always-on registers (input buffer, register file, SRAM wrappers,
+replica access) still span the die, and they sit a coarse gate and a unit
+trunk ahead of the units' registers, so the balancing holds them back with
+delay cells that toggle in every cycle. The release is made from r21, the
+signed-off state that meets every target of the specification.
 
 Flat timing across a hierarchy does not apply, because the block is signed
 off flat at one level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.51 ns at slow corner | setup and hold met at every corner in both modes; worst setup +0.609 ns slow with maximum RC, worst hold +0.038 ns fast | r18 sign-off |
-| Block interval | ≤ 6,000 cycles | 5,531 cycles | r18 sign-off, bench `throughput` |
-| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r18 sign-off, bench `workload` |
-| Cells | about 32,000 | 35,834 synthesized, 33,636 without buffers and ties (PEAK_DEPTH 4); 49,192 placed after the tree and repairs | r18 |
-| Utilization | 53% in a 1.5:1 outline | die 2,186.40 × 1,459.08 µm (1.498:1), core 2,166.24 × 1,436.40 µm; 52.9% placed, 56.5% routed | r18, `check-floorplan` |
-| Beam input, TREADY | 5.53 ns each way | met at every corner | r18 sign-off |
-| Detection output | 3.4 ns each way | met at every corner | r18 sign-off |
-| Register port | 11.25 ns each way | met at every corner | r18 sign-off |
-| Port skew | 0.5 ns (`func`), 1.2 ns (`shift`) from the mean | 0.308 and 0.742 ns at slow | r18 sign-off |
-| Clock-pin slew | 150 ps at typical | 81.6 ps worst, both modes | r18 sign-off |
-| Capacitance, slew, fanout | Liberty limits | no pin over at any corner | r18 sign-off |
-| Flops behind clock gates | ≥ 92% | 95.3% on the final netlist | r18, `gated-flops` |
-| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r18, `multiplier-toggles` |
-| Idle power | ≤ 15% of full load | 13.6% on the routed netlist (4.08 of 30.00 mW) | r18, `power-ratio` |
-| Quarter-load power | ≤ 40% of full load | 35.9% on the routed netlist (10.78 mW) | r18, `power-ratio` |
-| Power | | 28.53 mW on the workload run, typical corner | r18 sign-off |
-| Static IR drop | 3% per rail | 0.10% VDD, 0.10% VSS | r18 sign-off |
-| Grid current density | DC limits of the technology LEF | worst 15.8% of its limit | r18, `grid-current` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | r18 sign-off |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | r18 sign-off |
+| Clock | 8.51 ns at slow corner | setup and hold met at every corner in both modes; worst setup +0.314 ns slow with maximum RC, worst hold +0.034 ns fast | r21 sign-off |
+| Block interval | ≤ 6,000 cycles | 5,531 cycles | r21 sign-off, bench `throughput` |
+| Detection latency | ≤ 9,000 cycles | 7,430 cycles | r21 sign-off, bench `workload` |
+| Cells | about 32,000 | 35,728 synthesized, 33,533 without buffers and ties (PEAK_DEPTH 4); 49,485 placed after the tree and repairs | r21 |
+| Utilization | 53% in a 1.5:1 outline | die 2,186.40 × 1,459.08 µm (1.498:1), core 2,166.24 × 1,436.40 µm; 52.9% placed, 56.7% routed | r21, `check-floorplan` |
+| Beam input, TREADY | 5.53 ns each way | met at every corner | r21 sign-off |
+| Detection output | 3.4 ns each way | met at every corner | r21 sign-off |
+| Register port | 11.25 ns each way | met at every corner | r21 sign-off |
+| Port skew | 0.5 ns (`func`), 1.2 ns (`shift`) from the mean | 0.463 and 0.732 ns at slow | r21 sign-off |
+| Clock-pin slew | 150 ps at typical | 101.1 ps worst, both modes | r21 sign-off |
+| Capacitance, slew, fanout | Liberty limits | no pin over at any corner | r21 sign-off |
+| Flops behind clock gates | ≥ 92% | 97.5% on the final netlist | r21, `gated-flops` |
+| Multiplier inputs | no toggles without a valid operation | 0 outside valid cycles on all four multipliers | r21, `multiplier-toggles` |
+| Idle power | ≤ 15% of full load (this release's aim 9%) | 11.1% on the routed netlist (3.41 of 30.79 mW) | r21, `power-ratio` |
+| Quarter-load power | ≤ 40% of full load (aim 33%) | 34.1% on the routed netlist (10.49 mW) | r21, `power-ratio` |
+| Power | | 28.87 mW on the workload run, typical corner (r18: 28.53 mW) | r21 sign-off |
+| Clock insertion, `clk` | no later than release 1.2 (3.90 ns at slow) | 3.68 ns mean at slow, 2.31 at typical, 1.55 at fast | r21 views |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.13% VSS | r21 sign-off |
+| Grid current density | DC limits of the technology LEF | worst 19.6% of its limit | r21, `grid-current` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | r21 sign-off |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.3% branches | r21 sign-off |
 
 The size check of the sign-off command holds the synthesized count to 1.5
 times its planned-size setting of 64,000 cells. That setting is set high on
 purpose, since synthesis settings alone move the count by up to half, and
 it does not restate the specification's estimate of about 32,000 cells,
 against which the table above compares the count.
+
+## Closed since release 1.2
+
+- Coarse unit clock gates. The idle clock split of r18 put 2.67 of the
+  4.08 mW idle power in the always-on trunk above the fine gates, and most
+  of the rest in the units' ungated control flops. Each large unit (forward
+  engine, inverse engine, detector, loader, pairing with the output slice)
+  now has one coarse gate at the head of its branch, ahead of its fine
+  gates, with its control flops below it. The enables, the always-on flops
+  and the tree are described in the specification's power plan. Each unit
+  asserts in every bench cycle that a closed gate changes nothing below it,
+  and `make coarse-gate-proof` proves the same one cycle deep from any
+  state for every flop it finds below each gate. The proof is seen to fail
+  with one enable term removed and with an input port in an enable.
+- The Liberty views are no more optimistic than the netlist. OpenSTA writes
+  a model without the SDC's derates and from an ideal clock edge, so the
+  views step now times the raw model as the chip will and raises each
+  port's constraints and clock-to-output tables by their measured
+  optimism, per data edge. The view check fails beyond 10 ps at any port
+  and corner, and its self-test shows it failing on a view with four arcs
+  moved 30 ps.
+- Cell growth has an account by stage and kind (`make cell-account`), and
+  the wires that the ECO stage moves are counted with the largest slack
+  change on them (`make eco-wire-diff`).
+- `cpu_clk` skew. The tree builder hung the register port's ungated flops,
+  `u_busy_sync.sync_out` among them, on the leaves beside its two gates,
+  about 0.5 ns ahead of the gated ones, and the clock stage balanced only
+  `clk`. It now balances the `cpu_clk` registers too.
+- Clock slew at slow. The routing stage's slew repair sent a weak driver
+  whose far loads lay out of reach, while its load groups' centres did not,
+  to a step that inserted nothing. Such a driver is now upsized.
+- Run records give the final layout at 1,600 pixels with the macros named,
+  the placement coloured by unit and the clock tree (`make pictures`).
 
 ## Closed since release 1.1
 
@@ -117,15 +160,17 @@ against which the table above compares the count.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model and script tests, bench with coverage and mutants on the sign-off tool, flow through placement with its checks, early sign-off on the placed database, floorplan check, power feed points |
-| `make signoff` | layout to GDS, then the full sign-off run beside the project's own checks and the hand-off views, then the grid-current check and the drop maps, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | layout to GDS, then the full sign-off run beside the project's own checks and the hand-off views, then the grid-current check, the drop maps and the run-record reports, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make layout` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS under `build/` |
 | `make views` | GDS, LEF, netlists, Liberty, SPEF, standalone SDC and power reports for the chip in `build/views/` |
 | `make sram-clocks` | clock arrival at the SRAM clock pins on the clock stage's estimate, a fresh global route and the routed extraction, for the run records |
+| `make run-reports` | the run-record reports that judge nothing: `cell-account` (cells and area by stage and kind), `eco-wire-diff` (nets whose wires the ECO stage moved, with the slack change on them), `trunk-split` (idle always-on trunk by unit), `sram-clocks` and `pictures` (layout with the macros named, placement by unit, clock tree) |
+| `make coarse-gate-proof` | the coarse clock gate proof on the RTL |
 | `make cases` | rewrites the bench cases from the reference model |
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
-it. It takes about 15 minutes on 3 threads. `build/` may be a link to a cache
+it. It takes about 18 minutes on 3 threads. `build/` may be a link to a cache
 folder, and every stage reruns when the content of its inputs changes. The
 layout stages write `build/candytuft_mf/reports/*_summary.rpt`, and the ECO
 stage (`5_2_eco`) keeps the routed database as it is when its extraction
@@ -138,6 +183,7 @@ The project's own checks, beyond the sign-off command:
 |---|---|
 | `check-floorplan`, `check-floorplan-routed` | outline, utilization, keep-outs, pin sides, macro orientation, layers, scan chains, on the placed and the routed design |
 | `four-state` | Icarus simulation from unknown inputs: no control output unknown after reset |
+| `coarse-gate-proof` | for each coarse clock gate, one cycle deep from any state: no flop or macro below it changes while its enable is low, and no input port reaches its enable through logic alone |
 | `scan-shift` | a pattern through every scan chain of the stitched netlist |
 | `gds-layers` | no shape on TopMetal2 |
 | `grid-current` | every grid segment and via within the technology LEF's DC current limits |
@@ -165,32 +211,38 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 ## Open items
 
 `signoff/pending` is empty, since every check of the sign-off command
-passes on r18, and every own check passes too. What remains are weaknesses
-of the flow:
+passes on r21, and every own check passes too. What remains:
 
-- In the ECO stage the router, reading the routed database in a new
-  OpenROAD run, starts from about 2,700 markers in wires it was not asked to
-  touch and clears them by routing neighbours again (seven passes in r18).
-  How many nets it moved beyond the 163 that the stage routes again was not
-  measured.
-- The flow's final report counts 4 fanout pins over 8 on r18, because it
-  takes the antenna diodes as loads. Sign-off does not, and passes fanout.
-- Four clock drivers stay above the slow-corner limit of the slew repair on
-  the global routes (0.15 ns, r18); sign-off's clock-pin slew at typical
-  passes with 81.6 ps. The repair does not split a wire whose far load lies
-  beyond its reach while the load groups' centres do not.
-- Idle power has 1.4 points of margin (13.6% against 15%). The downsizing
-  slows the trunk, so balancing adds delay cells and gives back part of
-  the saving (0.65 of the 0.97 mW that a trial without rebalancing saved,
-  r17). A downsizing that also bounds each buffer's delay would keep more.
+- Idle and quarter-load power miss this release's aims (11.1% and 34.1%
+  against 9% and 33%), and full load is 0.79 mW above release 1.2's. The
+  always-on trunk is 2.63 mW of the 3.41 mW idle power (r21). The next step
+  is a tree that takes the always-on registers' branches off the long
+  trunk and hangs the coarse gates on earlier taps (r23 reached 9.7% at the
+  clock stage that way, not routed).
+- Gated branches are skewed against each other in `shift`, and about 1,450
+  hold delay cells serve scan data only (350 from the clock stage, 1,094
+  from routing, r21). We keep them as a design choice and give their cost in
+  the run record.
+- The forward engine's coarse enable decodes other units' states across the
+  die and has the least setup slack of the five (+1.46 ns, r21). The enables
+  are timed like any other path; none is registered ahead.
+- `scan_en` at the SCE pins of the clock gates is held by case analysis in
+  both modes and is not timed.
+- Four clock drivers stay above 0.15 ns on the global routes after the
+  slew repair (r21); the largest clock-pin slew at slow is 0.170 ns in the
+  flow and sign-off's clock-pin slew at typical passes. Each was not traced.
+- The ECO stage moves about 700 nets beyond those it changes (709 in r21).
+  The largest slack change on them is given in the run record.
+- The flow's final report counts 8 pins over the fanout limit of 8 (r21),
+  because it takes the antenna diodes as loads. Sign-off does not, and
+  passes fanout.
 - The power ratios of the own check and of the views' power reports are
   read on the flow's own typical extraction, so that they run beside the
   sign-off run.
-- The Liberty views read optimistic at the inputs against the netlist timed
-  with the same parasitics, beyond the resets by up to 0.222 ns on setup and
-  0.289 ns on hold in the slow view and 0.103 and 0.102 ns in the fast view
-  (r18, see the integration notes). The slower tree raised these from
-  0.158 and 0.223 ns at slow (r16). The views report the difference and fail
-  only on a view that does not load or time.
-- Three mutants survive (15, 98, 108), each argued in `tb/README.rst`
-  without a proof.
+- Four mutants survive (0, 15, 23, 101), each argued in `tb/README.rst`.
+  Mutant 0 removes a coarse enable term that no reachable state needs, and
+  the coarse gate proof fails on it. Mutant 23 is a gap of the locked bench
+  in pairing's backpressure, which the bench cannot grow to cover.
+- The coarse gate proof finds its gates by instance name and is one cycle
+  deep from any state. The closed-gate assertions see only the states that
+  the bench reaches.
