@@ -623,6 +623,16 @@ notes on what a check left out::
     SIGNOFF PASS candytuft_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 
+The release check on the same database, from a clean checkout of commit
+f5cabc0, whose ``runs/signoff.csv`` holds the figures recorded above
+(``signoff run --release -j 11``)::
+
+    PASS  drc          3 of 3 items passed, 1182 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS candytuft_mf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The sign-off slack equals the flow's extraction within 2 ps (setup +0.314
 ns slow, hold +0.034 ns fast in ``shift``, the reset synchronizer's first
 stage; +0.036 ns in ``func``). The worst setup path is the one that the ECO

@@ -25,7 +25,10 @@ all 29 applicable checks passing and nothing in `signoff/pending`, and
 every one of the project's own checks passes. `make signoff` still ended
 with an error, in its last step, the run-record reports: the trunk split
 took the fine gates below a coarse gate for logic and stopped. It was fixed
-after the run and run again on r21's database. Release 1.2 (run r18, idle 13.6% of full load) is
+after the run and run again on r21's database. The release check
+(`signoff run --release` on the same database, from a clean checkout of
+commit f5cabc0, whose `runs/signoff.csv` holds r21's recorded figures) gave
+SIGNOFF PASS, 30 checks with the record 18 of 18. Release 1.2 (run r18, idle 13.6% of full load) is
 superseded. It is rebuilt from its tag with `git checkout release-1.2` and
 `make signoff THREADS=11` into an empty `build/`, which repeated r18
 exactly in run r19.
