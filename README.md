@@ -11,7 +11,8 @@ IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `release-1.3`. Its layout is run r21, made
+Release 1.3 is commit f4ba769, tagged `release-1.3`; later commits change
+only this README's notes on the tags. Its layout is run r21, made
 by one `make signoff THREADS=11 SIGNOFF_FLAGS=--record` from a clean
 checkout of commit f02ed9b, with `build/` a link to an empty cache folder
 and no change to the checkout during the run. Its RTL adds a coarse clock
@@ -28,10 +29,12 @@ took the fine gates below a coarse gate for logic and stopped. It was fixed
 after the run and run again on r21's database. The release check
 (`signoff run --release` on the same database, from a clean checkout of
 commit f5cabc0, whose `runs/signoff.csv` holds r21's recorded figures) gave
-SIGNOFF PASS, 30 checks with the record 18 of 18. Release 1.2 (run r18, idle 13.6% of full load) is
-superseded. It is rebuilt from its tag with `git checkout release-1.2` and
-`make signoff THREADS=11` into an empty `build/`, which repeated r18
-exactly in run r19.
+SIGNOFF PASS, 30 checks with the record 18 of 18.
+
+Release 1.2 (run r18, idle 13.6% of full load) is superseded. It is commit
+83650d9 (tag `release-1.2`), and is rebuilt with `git checkout 83650d9` and
+`make signoff THREADS=11` into an empty `build/`, which repeated r18 exactly
+in run r19. Releases 1.1 and 1.0 are commits 5e02ded and 7707ac4.
 
 This release aimed at idle power of at most 9% and quarter-load power of
 at most 33% of full load, with full-load power no higher than release
