@@ -95,11 +95,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cpu_clk]
 # of zero on its own clock for the bound to act on. It counts from the mean
 # clock arrival, as in shift, where the tester drives the resets like data,
 # so that the flow repairs their shift hold while it frees the test inputs.
-set_input_delay 0.0 {*}$core_clock [get_ports rst_n]
+set_input_delay {*}$core_clock -max 0.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # cpu_rst_n, the same way on cpu_clk with one period of 25 ns
-set_input_delay 0.0 {*}$cpu_clock [get_ports cpu_rst_n]
+set_input_delay {*}$cpu_clock -max 0.0 [get_ports cpu_rst_n]
+set_input_delay {*}$cpu_clock -min 0.0 [get_ports cpu_rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports cpu_rst_n]
 set_false_path -hold -from [get_ports cpu_rst_n]
