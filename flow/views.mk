@@ -37,7 +37,7 @@ $(VIEWS_DIR)/candytuft_mf_%.spef: $(FLOW_BUILD)/6_final.spef flow/scripts/views.
 
 # Standalone SDC, resolved on the layout. The same run writes the port
 # slacks of the source SDC and, in func, the clock arrivals.
-VIEW_TIMING_INPUTS = $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/candytuft_mf_%.spef flow/scripts/views.tcl
+VIEW_TIMING_INPUTS = $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/candytuft_mf_%.spef flow/scripts/views.tcl flow/scripts/standalone_sdc.tcl
 
 $(VIEWS_DIR)/candytuft_mf_func_%.sdc: $(VIEW_TIMING_INPUTS) flow/constraints/candytuft_mf_func.sdc | flow-tools
 	$(call VIEW_RUN,constraints,$*,func)
