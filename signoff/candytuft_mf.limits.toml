@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 3

@@ -153,10 +153,10 @@ off flat at one level.
 | Coverage | 90% of lines and branches | 99.5% lines, 99.3% branches | r21 sign-off |
 
 The size check of the sign-off command holds the synthesized count to 1.5
-times its planned-size setting of 64,000 cells. That setting is set high on
-purpose, since synthesis settings alone move the count by up to half, and
-it does not restate the specification's estimate of about 32,000 cells,
-against which the table above compares the count.
+times the planned-size setting of the locked limits, now 32,000 cells, the
+specification's estimate: 48,000 synthesized cells at most. r21's netlist
+has 35,728 (1.12 times the setting); the placed count after the tree and
+repairs is not held by it.
 
 ## Closed since release 1.2
 
