@@ -152,11 +152,12 @@ off flat at one level.
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | r21 sign-off |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.3% branches | r21 sign-off |
 
-The size check of the sign-off command holds the synthesized count to 1.5
-times the planned-size setting of the locked limits, now 32,000 cells, the
-specification's estimate: 48,000 synthesized cells at most. r21's netlist
-has 35,728 (1.12 times the setting); the placed count after the tree and
-repairs is not held by it.
+The size check of the sign-off command holds the synthesized cells,
+buffers and ties aside, to 1.5 times the planned size of the locked limits,
+32,000 cells, the specification's estimate: at most 48,000. On the netlist
+of run r26 (`signoff run --only size`) it passes with 33,533 cells, 35,728
+with buffers and ties. The placed count after the tree and repairs is not
+held by it.
 
 ## Closed since release 1.2
 
