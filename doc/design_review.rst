@@ -136,8 +136,11 @@ Second round
        outside both blocks' owned sums or inside both.
      - medium
      - Pairs one lag outside either owned edge (sums 14, 15, 528, 529) are
-       reported with the EDGE flag for the tracker to merge. The detection
-       window runs to lag 273 and replicas are at most 238 samples.
+       reported with the EDGE flag. The tracker takes reports of consecutive
+       blocks of one beam whose range sums differ by at most 2, after the
+       shift by 512, as one echo, which covers an echo outside both blocks'
+       owned sums and one inside both. The detection window runs to lag 273
+       and replicas are at most 238 samples.
      - ``edges`` with peaks one lag outside the owned range.
    * - An asynchronously asserted core reset clears the replica address
        while the SRAM enable flops, reset on a clock edge, still issue a

@@ -168,10 +168,12 @@ against zeros as the old half.
 
 TREADY comes from a flop. It is low while the core is in reset, while
 CONTROL.ENABLE is 0, when the FIFO could otherwise overflow, and when the
-next beat could start a block and no settings slot is free. The FIFO holds 8
+next beat could start a block and no settings slot is free. Clearing ENABLE
+only holds TREADY low: every block already begun is processed and reported, a
+partial one once the rest of its beats has been accepted. The FIFO holds 8
 beats and counts every beat already accepted but not yet stored, so a source
 that keeps TVALID high into a full block loses no beat and fills the FIFO
-completely. At full load the block accepts one 256-beat block every 5,576
+completely. At full load the block accepts one 256-beat block every 5,531
 cycles.
 
 The cycle on which the settings slot rule drops TREADY is not fixed, because
@@ -234,7 +236,10 @@ register slice, and a low TREADY stalls the block without losing anything.
 
 Lag *n* is the replica starting at sample *n* of the 512 samples made of the
 previous block (0 to 255) and this block (256 to 511). A block owns the range
-sums 16 to 527, so an echo is reported once without the EDGE flag. Pairs are
+sums 16 to 527. An echo at a block boundary can be reported by both blocks,
+with or without EDGE, because the two blocks can place its peaks one lag
+apart. The tracker takes reports of consecutive blocks of one beam whose range
+sums differ by at most 2, after the shift by 512, as one echo. Pairs are
 reported in the order of the up peaks, strongest first.
 
 Register port
@@ -246,7 +251,8 @@ The processor drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
 processor drops ``reg_req`` in the cycle after the acknowledge at the
 earliest. A new request may be raised at any time after that, and it is taken
 when the previous access has fully returned to idle, so requests never
-overlap. An ordinary access takes about 8 ``cpu_clk`` cycles.
+overlap. An ordinary access takes about 8 ``cpu_clk`` cycles. ``cpu_clk`` may
+stop between accesses, after ``reg_ack`` with ``reg_req`` low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -306,7 +312,8 @@ replica write; both are cleared by writing 1. STATUS.ADDRESS_LOST is 1 from a
 core reset until REPLICA_ADDR is written. Only that write clears it, and a
 write to STATUS leaves it unchanged whatever bit 2 holds. STATUS.ACTIVE is 1
 while any block is in flight, from its first beat until its report has left
-pairing.
+pairing, or until the loader discards it at its bad beat (beat 256 for a block
+without TLAST, so the beats dropped after it belong to no block).
 
 Per-block settings
 ~~~~~~~~~~~~~~~~~~
@@ -324,8 +331,10 @@ Replica bank access
 A 64-bit replica word is written in two steps: REPLICA_DATA_LO is staged,
 then a write of REPLICA_DATA_HI writes the whole word at REPLICA_ADDR and
 increments BIN (511 wraps to 0). A read of REPLICA_DATA_LO reads the word at
-REPLICA_ADDR and returns its low half; a read of REPLICA_DATA_HI then returns
-the high half of that word and increments BIN.
+REPLICA_ADDR and returns its low half. A read never changes the staged half,
+and a refused write keeps it. A read of REPLICA_DATA_HI returns the high half
+of the word last read through REPLICA_DATA_LO (unknown before the first such
+read) and increments BIN.
 
 A write of REPLICA_DATA_HI is refused, and acknowledged at once without
 changing the bank or the address, when
@@ -339,9 +348,9 @@ A refused write sets STATUS.REFUSED. Writes therefore never wait. A read of
 REPLICA_DATA_LO waits while the product pass is reading the addressed bank,
 at most 522 ``clk`` cycles. To change a waveform while blocks are arriving,
 software selects the other waveform, waits until no block in flight has the
-old one (STATUS.ACTIVE low, or 2 × 5,576 cycles after the select write), then
-reloads the bank, checks STATUS.REFUSED, and retries the words that were
-refused.
+old one (STATUS.ACTIVE low, or 2 × 5,531 cycles after the select write while
+``m_axis_tready`` stays high), then reloads the bank, checking STATUS.REFUSED
+after each REPLICA_DATA_HI write and repeating a refused write.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,12 +373,13 @@ Outcomes where requests meet
    * - Register access while the core is in reset
      - waits and is performed after the core reset ends
    * - Core reset while an access is in progress
-     - the access is performed, acknowledged with its data, or performed
-       again after the reset (a replica data write then meets ADDRESS_LOST
-       and is refused)
+     - the access is performed before the reset, after it, or both, and is
+       acknowledged once (a replica data write performed after the reset
+       meets ADDRESS_LOST and is refused)
    * - Register-port reset while an access is in progress
-     - the access is performed once or not at all and is never
-       acknowledged; the next request waits until the ``clk`` side is idle
+     - the access is performed once or not at all and is never acknowledged
+       once the port is in reset; an acknowledge before then completes the
+       access. The next request waits until the ``clk`` side is idle
    * - Core reset while a block streams in
      - the partial block is lost; after the reset the rest of the stream
        up to TLAST is a short block and is discarded

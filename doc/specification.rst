@@ -260,12 +260,13 @@ Each pair is one output beat with range sum s, lag difference u − d and
 Doppler (u − d)·scale, where scale is the block's signed 16-bit Doppler scale.
 
 A block owns the sums 16 to 527. Both peaks of an owned pair lie in lags 1 to
-271, and sum *s* of block *t* is sum *s* − 512 of block *t* + 1, so every
-echo belongs to exactly one block. The same echo seen in two blocks can still
-have its peaks one lag apart, because the two blocks have different exponents
-and rounding. Pairs with sums 14, 15, 528 or 529 are therefore reported too,
-with the edge flag set, and the tracker merges an edge report with an owned
-report of the neighbouring block. A block with no pair sends one empty beat.
+271, and sum *s* of block *t* is sum *s* − 512 of block *t* + 1. An echo at
+a block boundary can still be reported by both blocks, with or without the
+edge flag, because the two blocks have different exponents and rounding and
+can place its peaks one lag apart. Pairs with sums 14, 15, 528 or 529 are
+therefore reported too, with the edge flag set, and the tracker takes reports
+of consecutive blocks of one beam whose range sums differ by at most 2, after
+the shift by 512, as one echo. A block with no pair sends one empty beat.
 
 Pairing handles one up entry per cycle and compares it with every down entry
 at once, so it takes ``PEAK_DEPTH`` cycles plus the output beats.
@@ -334,7 +335,10 @@ the next block may start loading:
      - At L = 8
    * - Forward RAM busy per block
      - 19·256 + 512 + 18·L + 7
-     - 5,527 (limit 6,000)
+     - 5,527
+   * - Block interval at full load
+     - forward RAM busy + 4
+     - 5,531 (limit 6,000)
    * - Inverse engine busy per block
      - 512 + 18·256 + 19·L + about 20
      - about 5,290
@@ -342,11 +346,14 @@ the next block may start loading:
      - L + 8·(256 + L) + (512 + L) + 17·(256 + L) + 275 + PEAK_DEPTH + about 15
      - about 7,420 (limit 9,000)
 
-The bench measures a block interval of 5,531 cycles and a largest latency of
-7,430 cycles at PEAK_DEPTH 4 (run ``signoff-bench2`` in the run table).
+The bench measures a block interval of 5,531 cycles, as derived, and a
+largest latency of 7,430 cycles at PEAK_DEPTH 4 (run ``signoff-bench2`` in the run table).
 
-The forward RAM is the bottleneck, so the block interval at full load is its
-busy time. The inverse engine starts a block's product pass only when
+The forward RAM is the bottleneck. The loader takes a block's first beat only
+once the forward engine is idle, and the first pair reaches the engine 4
+cycles later, through the loader's three stages and its output register. The
+block interval at full load is therefore the busy time plus 4 cycles. The
+inverse engine starts a block's product pass only when
 pairing has finished the previous block, so backpressure on ``m_axis`` stops
 pairing, then the inverse engine, then the forward engine, then the loader,
 and the input FIFO fills and TREADY falls. Nothing is dropped. Without
@@ -430,7 +437,9 @@ side keeps running and holds an access until the core can take it.
 
 A register-port reset (``cpu_rst_n``) returns the ``cpu_clk`` side to idle.
 An access that was in progress is either completed once or not at all, and
-is never acknowledged. After the reset the ``cpu_clk`` side takes no request
+is never acknowledged once the port is in reset. An acknowledge in the cycles
+between the fall of ``cpu_rst_n`` and the port entering reset completes the
+access. After the reset the ``cpu_clk`` side takes no request
 until the ``clk`` side's busy level is low, so a late acknowledge can never
 complete a later access.
 
