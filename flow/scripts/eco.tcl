@@ -170,7 +170,9 @@ if {$violations == 0} {
   # Capacitance keeps 30% margin: the resizer buffers along straight-line
   # trees, and the new routes of the nets it splits are not known here.
   repair_design -slew_margin 10 -cap_margin 30
-  repair_timing -setup -setup_margin 0.15
+  # Buffer removal is left out: its slew estimate crashed OpenROAD on run
+  # r26's routed database (SIGSEGV in Resizer::stitchTrees).
+  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.15
 
   # Hold repair can leave a few endpoints short (RSZ-0064). Each of those gets
