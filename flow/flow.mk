@@ -34,7 +34,7 @@ PDN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMO
 PLACE_INPUTS := $(FLOW_BUILD)/2_2_pdn.odb flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_chains.tcl $(STAGE_COMMON)
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/coarse_gates.tcl $(STAGE_COMMON)
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_tree.tcl $(STAGE_COMMON)
-ECO_INPUTS := $(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON)
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl flow/scripts/extract.tcl $(STAGE_COMMON)
 FINAL_INPUTS := $(FLOW_BUILD)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/clock_tree.tcl flow/scripts/coarse_gates.tcl flow/scripts/stream_gds.py $(STAGE_COMMON)
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.odb flow/scripts/checks.tcl flow/scripts/check_shift.tcl flow/constraints/candytuft_mf_shift.sdc $(STAGE_COMMON)
 

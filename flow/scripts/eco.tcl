@@ -1,6 +1,7 @@
 # ECO stage: repair on extracted parasitics of the routed database
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
 set start_time [clock seconds]
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -99,6 +100,152 @@ set before_scan [dict create min [dict create slow [slack_figures min slow] fast
 hold_scan
 utl::info FLW 81 "extracted after [elapsed]: $before"
 
+# late port registers
+# The routing stage's clock slew repair strings buffers along long leaf
+# wires, so a branch that the clock stage balanced can come out late once
+# routed (run r26: the forward banks' capture and memory-enable flops 1.05 ns
+# after the mean at slow, behind five slew buffers). A port register of clk
+# more than 0.3 ns after the mean loses balance delay cells on its clock
+# path, nearest the register first, while a cell's delay fits in what is
+# left of the lateness. A cell is taken off only where every register
+# below it is late by at least its delay.
+proc clk_register_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc port_register_names {} {
+  release_scan
+  set names [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path pin]
+    if {![sta::Pin_is_top_level_port $pin]} {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+    set start [lindex [[$path path] pins] 0]
+    if {![sta::Pin_is_top_level_port $start]} {
+      dict set names [get_full_name [$start instance]] 1
+    }
+  }
+  hold_scan
+  return $names
+}
+
+# Registers below a clock net, through buffers and delay cells
+proc registers_below {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach pin [loads_of $net] {
+      set inst [$pin getInst]
+      if {[is_register $inst]} {
+        lappend registers [$inst getName]
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $registers
+}
+
+proc late_port_registers {bound} {
+  set arrivals [clk_register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  set late {}
+  dict for {name dummy} [port_register_names] {
+    if {[dict exists $arrivals $name] && [dict get $arrivals $name] - $mean > $bound} {
+      lappend late $name [expr {[dict get $arrivals $name] - $mean}]
+    }
+  }
+  return [list $mean $late]
+}
+
+# Delay cells on one register's clock path, nearest the register first, each
+# with its delay at the slow corner
+proc path_delay_cells {name} {
+  set cells {}
+  set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && [regexp {(^|/)balance_[0-9]+_} [$inst getName]]} {
+      set delay [expr {[get_property [sta::find_pin "[$inst getName]/X"] arrival_max_rise] -
+                       [get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise]}]
+      lappend cells $inst $delay
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+# Take delay cells off the late port registers' clock paths. Returns the
+# names of the cells taken off.
+proc take_off_delay {bound} {
+  lassign [late_port_registers $bound] mean late
+  set arrivals [clk_register_arrivals]
+  set removed {}
+  foreach {name lateness} $late {
+    set lateness [expr {[dict get $arrivals $name] - $mean}]
+    foreach {inst delay} [path_delay_cells $name] {
+      if {$lateness <= $bound} {
+        break
+      }
+      set below [registers_below [[$inst findITerm X] getNet]]
+      set fits [expr {[llength $below] > 0}]
+      foreach register $below {
+        if {[dict get $arrivals $register] - $delay - $mean < -$bound} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        continue
+      }
+      foreach register $below {
+        dict set arrivals $register [expr {[dict get $arrivals $register] - $delay}]
+      }
+      set lateness [expr {$lateness - $delay}]
+      utl::info FLW 94 [format "%s %.3f ns late: %s (%.3f ns) taken off above %d registers" \
+                          $name [expr {$lateness + $delay}] [$inst getName] $delay [llength $below]]
+      lappend removed [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach pin [loads_of $output] {
+        $pin disconnect
+        $pin connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  return $removed
+}
+
+lassign [late_port_registers 0.4] mean late_ports
+utl::info FLW 93 [format "%d port registers of clk more than 0.4 ns after the mean of %.3f ns at slow" \
+                    [expr {[llength $late_ports] / 2}] $mean]
+
 # What each cell is and where it stands, and which pins each routed net
 # joins, before the repair: the nets whose pins change or move are the ones
 # routed again.
@@ -133,9 +280,11 @@ foreach delay {max min} {
 foreach corner {slow fast} {
   incr violations [lindex [dict get $before_scan min $corner] 1]
 }
+incr violations [expr {[llength $late_ports] / 2}]
 set added 0
 set resized 0
 set delay_cells 0
+set delay_removed 0
 set rerouted 0
 set diodes_removed 0
 if {$violations == 0} {
@@ -148,6 +297,7 @@ if {$violations == 0} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -start_incremental
+  set delay_removed [llength [take_off_delay 0.4]]
 
   # The hold buffers must not take the setup margin that the slow corner has.
   release_scan
@@ -297,7 +447,7 @@ if {$violations == 0} {
     incr rerouted
   }
   utl::info FLW 89 "[llength $moved] cells moved in legalization"
-  utl::info FLW 84 "$added cells added, $resized resized, $rerouted nets to route again ($wires_destroyed with wires left to remove) after [elapsed]"
+  utl::info FLW 84 "$added cells added, $resized resized, $delay_removed clock delay cells removed, $rerouted nets to route again ($wires_destroyed with wires left to remove) after [elapsed]"
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
   filler_placement $fill_cells
@@ -415,6 +565,7 @@ puts $summary [format "%-24s %-6s %22s %22s" "slew, cap, fanout pins" slow {*}$c
 puts $summary ""
 puts $summary "cells added $added by the repair ($delay_cells delay cells) and $diodes antenna diodes, resized $resized, $diodes_removed diodes removed with their nets"
 puts $summary "nets routed again $rerouted (those whose pins changed or moved)"
+puts $summary [format "clock delay cells removed %d above %d port registers of clk more than 0.4 ns late (mean %.3f ns)" $delay_removed [expr {[llength $late_ports] / 2}] $mean]
 puts $summary "router DRC markers $drc_markers"
 puts $summary "antenna nets $antenna_nets"
 puts $summary "run time [elapsed]"
