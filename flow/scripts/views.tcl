@@ -163,7 +163,8 @@ if {$step eq "correct"} {
       if {($figure eq "INF") != ($reference eq "INF")} {
         error "$name: $property $figure in the raw model, $reference in the netlist"
       }
-      lappend optimism [expr {$figure eq "INF" ? 0.0 : $figure - $reference}]
+      # Differences below the comparison's resolution (0.0005 ns) are rounding.
+      lappend optimism [expr {$figure eq "INF" || abs($figure - $reference) < 0.0005 ? 0.0 : $figure - $reference}]
     }
     foreach edge {rise fall} setup [lrange $optimism 0 1] hold [lrange $optimism 2 3] {
       set moves {0.0 0.0 0.0}
