@@ -100,15 +100,15 @@ set before_scan [dict create min [dict create slow [slack_figures min slow] fast
 hold_scan
 utl::info FLW 81 "extracted after [elapsed]: $before"
 
-# late port registers
+# port registers far from the mean
 # The routing stage's clock slew repair strings buffers along long leaf
 # wires, so a branch that the clock stage balanced can come out late once
 # routed (run r26: the forward banks' capture and memory-enable flops 1.05 ns
-# after the mean at slow, behind five slew buffers). A port register of clk
-# more than 0.3 ns after the mean loses balance delay cells on its clock
-# path, nearest the register first, while a cell's delay fits in what is
-# left of the lateness. A cell is taken off only where every register
-# below it is late by at least its delay.
+# after the mean at slow, behind five slew buffers), and a chain start came
+# out 0.56 ns early. A port register of clk more than 0.4 ns after the mean
+# loses balance delay cells on its clock path, nearest the register first,
+# while no register below a cell comes out more than 0.4 ns early. One more
+# than 0.4 ns early gets a delay cell at its clock pin.
 proc clk_register_arrivals {} {
   set arrivals [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -131,13 +131,13 @@ proc port_register_names {} {
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [$path pin]
     if {![sta::Pin_is_top_level_port $pin]} {
-      dict set names [get_full_name [$pin instance]] 1
+      dict set names [[sta::sta_to_db_inst [$pin instance]] getName] 1
     }
   }
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
     set start [lindex [[$path path] pins] 0]
     if {![sta::Pin_is_top_level_port $start]} {
-      dict set names [get_full_name [$start instance]] 1
+      dict set names [[sta::sta_to_db_inst [$start instance]] getName] 1
     }
   }
   hold_scan
@@ -169,7 +169,7 @@ proc late_port_registers {bound} {
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
   set late {}
   dict for {name dummy} [port_register_names] {
-    if {[dict exists $arrivals $name] && [dict get $arrivals $name] - $mean > $bound} {
+    if {[dict exists $arrivals $name] && abs([dict get $arrivals $name] - $mean) > $bound} {
       lappend late $name [expr {[dict get $arrivals $name] - $mean}]
     }
   }
@@ -200,6 +200,31 @@ proc path_delay_cells {name} {
   return $cells
 }
 
+# An early port register gets the delay cell at its clock pin that brings
+# it nearest the mean. The delays are those of the cells at slow on the
+# balance branches of run r26.
+proc delay_early_register {name lateness bound} {
+  global early_cells
+  set best ""
+  set best_error [expr {-$lateness}]
+  foreach {cell delay} {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31 sg13g2_dlygate4sd3_1 0.60} {
+    if {abs($lateness + $delay) < $best_error && $lateness + $delay < $bound} {
+      set best $cell
+      set best_error [expr {abs($lateness + $delay)}]
+    }
+  }
+  if {$best eq ""} {
+    return
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set cell eco_clock_delay_[incr early_cells]
+  insert_buffer -buffer_cell $best -load_pins [sta::find_pin "$name/CLK"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell -net_name ${cell}_net
+  utl::info FLW 95 [format "%s %.3f ns early: %s (%s) at its clock pin" $name [expr {-$lateness}] $cell $best]
+}
+
 # Take delay cells off the late port registers' clock paths. Returns the
 # names of the cells taken off.
 proc take_off_delay {bound} {
@@ -208,6 +233,12 @@ proc take_off_delay {bound} {
   set removed {}
   foreach {name lateness} $late {
     set lateness [expr {[dict get $arrivals $name] - $mean}]
+    if {$lateness < 0} {
+      if {$lateness < -$bound} {
+        delay_early_register $name $lateness $bound
+      }
+      continue
+    }
     foreach {inst delay} [path_delay_cells $name] {
       if {$lateness <= $bound} {
         break
@@ -243,7 +274,7 @@ proc take_off_delay {bound} {
 }
 
 lassign [late_port_registers 0.4] mean late_ports
-utl::info FLW 93 [format "%d port registers of clk more than 0.4 ns after the mean of %.3f ns at slow" \
+utl::info FLW 93 [format "%d port registers of clk more than 0.4 ns from the mean of %.3f ns at slow" \
                     [expr {[llength $late_ports] / 2}] $mean]
 
 # What each cell is and where it stands, and which pins each routed net
@@ -285,6 +316,7 @@ set added 0
 set resized 0
 set delay_cells 0
 set delay_removed 0
+set ::early_cells 0
 set rerouted 0
 set diodes_removed 0
 if {$violations == 0} {
@@ -447,7 +479,7 @@ if {$violations == 0} {
     incr rerouted
   }
   utl::info FLW 89 "[llength $moved] cells moved in legalization"
-  utl::info FLW 84 "$added cells added, $resized resized, $delay_removed clock delay cells removed, $rerouted nets to route again ($wires_destroyed with wires left to remove) after [elapsed]"
+  utl::info FLW 84 "$added cells added, $resized resized, $delay_removed clock delay cells removed, $::early_cells added, $rerouted nets to route again ($wires_destroyed with wires left to remove) after [elapsed]"
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
   filler_placement $fill_cells
@@ -565,7 +597,7 @@ puts $summary [format "%-24s %-6s %22s %22s" "slew, cap, fanout pins" slow {*}$c
 puts $summary ""
 puts $summary "cells added $added by the repair ($delay_cells delay cells) and $diodes antenna diodes, resized $resized, $diodes_removed diodes removed with their nets"
 puts $summary "nets routed again $rerouted (those whose pins changed or moved)"
-puts $summary [format "clock delay cells removed %d above %d port registers of clk more than 0.4 ns late (mean %.3f ns)" $delay_removed [expr {[llength $late_ports] / 2}] $mean]
+puts $summary [format "clock delay cells removed %d and added %d for %d port registers of clk more than 0.4 ns from the mean (%.3f ns)" $delay_removed $::early_cells [expr {[llength $late_ports] / 2}] $mean]
 puts $summary "router DRC markers $drc_markers"
 puts $summary "antenna nets $antenna_nets"
 puts $summary "run time [elapsed]"
