@@ -763,7 +763,7 @@ domains. Each chain runs through its flops gate by gate, with a lockup latch
 (``scan_lockup_<chain>_<k>``) wherever the clock gate changes. A latch passes
 the bit on at the falling edge of the launching gate's clock and adds no
 shift cycle, so a chain's length in cycles is its number of flops. The
-table gives run r25's chains. Its 99 latches are ``scan_lockup_0_0`` to
+table gives run r28's chains. Its 99 latches are ``scan_lockup_0_0`` to
 ``_0_17``, ``_1_0`` to ``_1_16``, ``_2_0`` to ``_2_4``, ``_3_0`` to
 ``_3_10``, ``_4_0`` to ``_4_17``, ``_5_0`` to ``_5_9``, ``_6_0`` to
 ``_6_17`` and ``_7_0`` to ``_7_1``, and the sign-off's structure check
@@ -783,22 +783,22 @@ allows them by the pattern ``scan_lockup_*``.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 716, 18 lockup latches
-     - r25
+     - r28
    * - 1 to 6
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 717 each, with 17, 5, 11, 18, 10 and 18 lockup latches
-     - r25
+     - r28
    * - 7
      - ``cpu_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 86, 2 lockup latches
-     - r25
+     - r28
 
 The project's ``scan-shift`` check shifted a pattern through every chain of
-the r25 netlist, and every bit of the 5,104 flops, 106 spare flops among
+the r28 netlist, and every bit of the 5,104 flops, 106 spare flops among
 them, came out after exactly its chain's length. A full load takes 717
 shift cycles, 28.7 µs at 40 ns.
 
@@ -848,7 +848,7 @@ gates' trees. Note that ``global_connect`` skips
 dont_touch cells (ODB-0383), so the spare script connects the spares' supply
 pins itself.
 
-The figures below are run r25's.
+The figures below are run r28's.
 
 .. list-table::
    :header-rows: 1
@@ -859,28 +859,28 @@ The figures below are run r25's.
    * - Clusters
      - 53 (28 on the lattice, 25 added), numbered ``spare_000`` to
        ``spare_052``
-     - r25
+     - r28
    * - Spare cells
      - 795 (689 spares, 106 ties), 2.2% of the 35,728 synthesized cells
-     - r25
+     - r28
    * - Spare area and leakage
      - 14,040 µm², 0.19 µW at the typical corner
-     - r25, ``spare-distance``
+     - r28, ``spare-distance``
    * - Worst flop to its nearest cluster
      - 183.7 µm (limit 200 µm)
-     - r25, ``spare-distance``
+     - r28, ``spare-distance``
    * - Utilization
-     - 53.5% placed and 56.9% routed, 53.0% and 56.4% without the spares
-     - r25, ``check-floorplan``
+     - 53.5% placed and 56.7% routed, 53.0% and 56.2% without the spares
+     - r28, ``check-floorplan``
    * - Spare flops on the chains
      - 106 of the 5,104 chained flops
-     - r25
+     - r28
 
 Each cluster ``spare_NNN`` holds ``spare_NNN_nand2``, ``_nor2``, ``_inv``,
 ``_a21oi``, ``_o21ai``, ``_xor2``, ``_mux2``, ``_buf4``, ``_delay_0``,
 ``_delay_1``, ``_antenna``, ``_flop_0``, ``_flop_1``, ``_tielo`` and
 ``_tiehi``. The clusters by unit region are listed in the run record of
-r25, with a picture of where they lie. A metal-only change reconnects a
+r28, with a picture of where they lie. A metal-only change reconnects a
 spare's inputs from its tie nets (``spare_NNN_low`` and ``spare_NNN_high``)
 and its output, and the sign-off's frozen check must then list the
 changed spares under ``except``.
@@ -891,9 +891,6 @@ cluster lacks a kind, and lists the spares by unit region with their area
 and leakage. The gated-flop count lists spare flops apart and leaves them out
 of its share, and the floorplan check gives utilization with and without
 them.
-
-The spares have not yet been through the clock tree, routing or the
-sign-off command, so their effect on those stages is not known.
 
 Power
 -----
