@@ -273,3 +273,33 @@ uncertainty unless a record says otherwise.
      - 0 (sign-off DRC, LVS, antenna)
      - 0.784 cells, 56.9% utilization
      - 49,813 placed, 795 of them spare cells
+   * - ``r26`` routed run with r25's fixes (clock taps, resets' shift hold)
+     - 5e260ef (ECO from 6e20160)
+     - sign-off, SIGNOFF FAIL on port skew ``func`` (1.046 ns) and a stale pending row; views stopped at the fast Liberty view
+     - +0.331 (sign-off, max RC)
+     - 0
+     - +0.054 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, LVS)
+     - 0.778 cells
+     - 49,403 placed
+   * - ``r27`` ECO with late port registers' balance cells taken off, on r26's routing
+     - f722a19
+     - sign-off, SIGNOFF OPEN on port skew ``func`` (0.558 ns, an early chain start)
+     - +0.190 (flow final)
+     - 0
+     - +0.052 fast (flow final)
+     - 0
+     - 0 (flow)
+     - not recorded
+     - not recorded
+   * - ``r28`` run of record: port registers balanced both ways in the ECO, on r26's routing
+     - a2cbc94
+     - @@R28_STAGE@@
+     - @@R28_WNS@@
+     - 0
+     - @@R28_HOLD@@
+     - 0
+     - @@R28_DRC@@
+     - @@R28_AREA@@
+     - @@R28_CELLS@@

@@ -7,28 +7,40 @@ waveform (HFM or LFM) by overlap-save FFT convolution, and reports paired
 peaks as range and Doppler on a 64-bit AXI4-Stream. It is hardened as one flat
 IHP SG13G2 block, `candytuft_mf`, at 117.5 MHz with eight SRAM macros.
 
-![Routed layout of run r21, with the SRAM macros named](runs/images/r21_layout_named.png)
+![Routed layout of run r28, with the SRAM macros named](runs/images/r28_layout_named.png)
 
-Release 1.3 (run r21) is the signed-off release. Run r25, the layout for
-release 1.4, is not signed off yet (below).
+Release 1.3 (run r21) is the declared release. Run r28, the layout meant
+for release 1.4, is signed off (below). Release 1.4 itself is not yet
+declared: the release check has not been run on r28, and some of its aims
+are missed.
 
-## Toward release 1.4: run r25
+## Layout for release 1.4: run r28
 
 Release 1.4 is to be the base for later metal-only changes: spare cells,
 scan chains stitched along the clock gates with lockup latches, a timed
 scan enable, and the findings on release 1.3, in one new layout with the
-RTL and bench lock of release 1.3. Run r25 is that layout, one
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 80b53da (`runs/r25_run_of_record.rst`). It is **not signed off**,
-so release 1.3 stays the release.
+RTL and bench lock of release 1.3. Run r28 is that layout
+(`runs/r28_run_of_record.rst`). Its sign-off run is one
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a clean checkout of
+commit a2cbc94, with `build/` holding the stages up to routing that run r26
+built from an empty cache folder at commit 5e260ef. Those stages have the
+same inputs at both commits, so the flow ran only the ECO and final stages
+again.
 
-The sign-off command gave SIGNOFF FAIL: 27 checks pass, DRC, LVS,
-equivalence, crossings and IR drop among them, and two fail, `clocks` on
-port skew in both modes and `slack` on hold in `shift`. Every own check
-that ran passed. Both failures stand in `signoff/pending` with their
-figures, and their causes and fixes are below.
+The sign-off command gave **SIGNOFF PASS**: all 29 applicable checks
+pass, DRC, LVS, equivalence, crossings, structure (with the lockup latches),
+timing in both modes, port skew and IR drop among them, with nothing in
+`signoff/pending`, and every own check passes. The hand-off views were
+written from it, the standalone SDC of both modes at every corner matching
+the source SDC's slack at all 200 ports, and the Liberty views within
+0.010 ns of the netlist.
 
-What r25 carries:
+Port skew in `func` meets its aim of 0.40 ns. The aims of release 1.4 that
+r28 misses, each with its figure below, are setup at slow of +0.5 ns, at
+most 150 scan-only hold cells, and the power and insertion budgets against
+r21.
+
+What r28 carries:
 
 - Spare cells: 53 clusters of 13 spares and two ties each (NAND2, NOR2,
   inverter, AOI, OAI, XOR2, MUX2, a buffer of drive 4, two hold delay cells,
@@ -42,49 +54,39 @@ What r25 carries:
 - Scan chains ordered by coarse gate, fine gate and placement, with 99
   lockup latches (`scan_lockup_*`, sg13g2_dllrq_1) at the changes of gate.
   Chains 0 to 6 hold 716 or 717 flops, chain 7 (`cpu_clk`) 86. Each
-  synchronizer first stage shifts straight into its own second stage. Hold
-  delay cells on scan data alone fell from 1,444 to 161 (aim 150).
+  synchronizer first stage shifts straight into its own second stage.
 - `scan_en` is free in `shift` and timed against both clocks at the shift
   budget, and the flow repairs its hold with the same delays (own report
-  `scan-enable`).
-- The clock stage of run r24: fine gates with little enable slack on later
-  taps, hold repair within the setup margin, port branches balanced early,
-  and the slew repair naming the drivers it leaves.
+  `scan-enable`). The resets' input delays count from the mean clock
+  arrival, and the flow repairs their hold in `shift` too.
+- The clock stage of run r24 (fine gates with little enable slack on later
+  taps, hold repair within the setup margin, port branches balanced early),
+  which no longer moves a gate onto a tap behind a delay cell.
+- An ECO step that balances the port registers once the routing is
+  extracted: a port register of `clk` more than 0.4 ns after the mean at
+  slow loses balance delay cells on its clock path, and one more than
+  0.4 ns before it gets a delay cell at its clock pin. In r28 it took 7
+  cells off and added one.
 - The output backpressure testbench, an extra bench of the sign-off
   configuration, which kills mutant 23.
 
-What r25 showed, and what changed after it:
-
-- The forward banks' read and write gates, moved by the clock stage onto
-  the SRAM clock taps behind delay cells, came out 1.3 to 1.6 ns after the
-  mean arrival once routed, because a delay cell keeps its delay while the
-  rest of the tree comes out faster than estimated. Port skew then failed
-  in both modes. The clock stage now refuses a tap behind a delay cell
-  (commit after r25, tried at the clock stage only, below).
-- Hold in `shift` failed by 0.066 ns at two flops that take `rst_n`
-  through the reset bypass, because the flow never timed the resets' hold.
-  The reset input delays now count from the mean clock arrival and the
-  flow lifts their hold exceptions while it frees the test inputs. On
-  r25's routed database the flow's timing then shows the same two misses.
-- Setup at slow with maximum RC is +0.173 ns (r21 +0.314). The clock
-  stage reached +0.538 ns, and routing took it back.
-
-| Figure | Limit or aim | r25 | r21 (release 1.3) |
+| Figure | Limit or aim | r28 | r21 (release 1.3) |
 |---|---|---|---|
-| Setup, slow, maximum RC | ≥ 0 (aim +0.5 ns) | +0.173 ns | +0.314 ns |
-| Hold | ≥ 0 | +0.052 ns `func`; −0.066 ns `shift`, fast | +0.034 ns |
-| Port skew `func`, slow | 0.5 ns (aim 0.40) | 1.210 ns | 0.463 ns |
-| Port skew `shift`, slow | 1.2 ns | 1.542 ns | 0.732 ns |
-| Clock-pin slew, typical | 150 ps | 86.5 ps | 101.1 ps |
-| Static IR drop | 3% | 0.161% / 0.156% | 0.14% / 0.13% |
-| Idle / quarter-load power, of full load | 15% / 40% (budget r21 + 0.3 points) | 11.5% / 34.3% | 11.1% / 34.1% |
-| Full-load power, own check | budget r21's, spare flops aside | 31.41 mW (spare flops 0.139 mW) | 30.79 mW |
-| Mean `clk` insertion, slow, views | budget r21's | 3.870 ns | 3.679 ns |
+| Setup, slow, maximum RC | ≥ 0 (aim +0.5 ns) | +0.299 ns | +0.314 ns |
+| Hold, fast | ≥ 0 | +0.052 ns, both modes | +0.034 ns |
+| Port skew `func`, slow | 0.5 ns (aim 0.40) | 0.361 ns | 0.463 ns |
+| Port skew `shift`, slow | 1.2 ns | 0.954 ns | 0.732 ns |
+| Clock-pin slew, typical | 150 ps | 81.5 ps | 101.1 ps |
+| Static IR drop, VDD / VSS | 3% | 0.188% / 0.170% | 0.14% / 0.13% |
+| Power, workload, typical | | 29.21 mW | 28.87 mW |
+| Idle / quarter-load power, of full load | 15% / 40% (budget r21 + 0.3 points) | 11.6% / 34.4% | 11.1% / 34.1% |
+| Full-load power, own check | budget r21's, spare flops aside | 31.19 mW (spare flops 0.139 mW) | 30.79 mW |
+| Mean `clk` insertion, slow, views | budget r21's | 3.836 ns | 3.679 ns |
 | Flops behind clock gates | ≥ 92% | 97.5% (106 spare flops apart) | 97.5% |
 | Spare cells | about 2%, every flop within 200 µm | 795 cells (2.2%), worst flop 183.7 µm | none |
-| Lockup latches, scan-only hold cells | aim ≤ 150 hold cells | 99 latches, 161 hold cells | 0, 1,444 |
+| Lockup latches, scan-only hold cells | aim ≤ 150 hold cells | 99 latches, 158 hold cells | 0, 1,444 |
 | Mutants (all, control) | 85%, 70% | 28 of 30, 19 of 20 (27 of 30 with the locked bench alone) | 27 of 30, 19 of 20 |
-| Cells placed | | 49,813, 56.9% of the core | 49,485, 56.7% |
+| Cells placed | | 49,397, 56.7% of the core | 49,485, 56.7% |
 
 ## Release 1.3
 
@@ -255,12 +257,14 @@ held by it.
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
-it. It took about 19 minutes on 3 threads in a rehearsal beside a layout run. `build/` may be a link to a cache
+it. It took about 20 minutes on 3 threads in a rehearsal on commit 1619be3,
+beside two sign-off runs. `build/` may be a link to a cache
 folder, and every stage reruns when the content of its inputs changes. The
 layout stages write `build/candytuft_mf/reports/*_summary.rpt`, and the ECO
 stage (`5_2_eco`) keeps the routed database as it is when its extraction
-meets every check. Otherwise it repairs and routes again only the nets
-that the repair touched.
+meets every check and every port register of `clk` lies within 0.4 ns of
+the mean clock arrival. Otherwise it balances those port registers,
+repairs, and routes again only the nets that it touched.
 
 The project's own checks, beyond the sign-off command:
 
@@ -296,28 +300,44 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-`signoff/pending` lists what run r25 failed, with its figure. What remains:
+`signoff/pending` is empty: run r28 passes every check of the sign-off
+command. What remains:
 
-- Release 1.4 is not signed off. Run r25 failed port skew in both modes
-  and hold in `shift` (rows in `signoff/pending`). The fixes since r25 (a
-  tap behind a delay cell refused, the resets' shift hold repaired) have
-  been tried at the clock stage and in timing on r25's database only, not
-  in a routed run.
-- Setup at slow with maximum RC is +0.173 ns in r25 against the aim of
-  +0.5 ns (r21 +0.314). The clock stage's +0.538 ns did not survive
-  routing, and the paths that took it back were not traced.
-- Port skew in `func` was aimed at 0.40 ns. r25 did not reach it (see
-  above); at the clock stage the port registers were within 0.260 ns.
-- Power against release 1.3 (r21): idle 11.5% and quarter load 34.3% of
-  full load (r21 11.1% and 34.1%, budget 0.3 points above), full load
-  31.41 mW (r21 30.79 mW), of which the spare flops take 0.139 mW. Idle and
-  full load are over this release's budget. The always-on trunk grew from
-  2.63 to 2.82 mW. Idle and quarter load still miss the aims of 9% and 33%.
-- Mean `clk` insertion at the clock stage is 4.305 ns at slow against
-  r21's 4.199; the routed figure comes from the views of r25.
+- Release 1.4 is not declared. The release check (`signoff run --release`
+  on a clean checkout) has not been run on r28, and the tag, the rebuild
+  note and the fingerprint of the final database that a later metal-only
+  change must match are not written.
+- r28's stages up to routing were built by run r26 at commit 5e260ef and
+  reused through their content stamps. A rebuild of them from an empty
+  folder at commit a2cbc94 has not been run.
+- Setup at slow with maximum RC is +0.299 ns against the aim of +0.5 ns
+  (r21 +0.314). The clock stage gave +0.222 ns once it stopped moving
+  gates onto taps behind delay cells (8 gates moved against r25's 17), the
+  repair on the global routes left −0.193 ns, and the ECO stage's repair
+  on the extracted routing closed it. The worst paths were not traced.
+- Port skew in `func` is 0.361 ns, within the aim of 0.40 ns. The routing
+  stage's clock slew repair strings buffers along long leaf wires and
+  moves branches that the clock stage balanced (1.05 ns on the forward
+  banks' flops in r26). The ECO step now pulls port registers back within
+  0.4 ns of its own mean where a balance cell fits, and leaves the rest;
+  the slew repair itself is unchanged.
+- The ECO step measures the port registers on the late path at slow with
+  the 5% derate, against a mean 5% above sign-off's, and finds them by
+  paths from and to the ports with the test inputs free. It is a repair
+  step, and sign-off's `clocks` check judges the result.
+- Power against release 1.3 (r21): idle 11.6% and quarter load 34.4% of
+  full load (budget 11.4% and 34.4%), full load 31.19 mW, 31.05 mW without
+  the spare flops (budget 30.79 mW). Idle and full load are over this
+  release's budget; the always-on trunk grew from 2.63 to 2.83 mW. Idle
+  and quarter load still miss the aims of 9% and 33%.
+- Mean `clk` insertion at slow in the views is 3.836 ns against r21's
+  3.679 ns.
+- Scan-only hold delay cells: 158 against the aim of 150.
+- The ECO stage's setup repair runs without buffer removal, because that
+  move crashed OpenROAD on r26's routed database (`Resizer::stitchTrees`).
 - Six lattice clusters lie where the placement holds no logic (north-east
-  and south corners, clusters 0, 2, 9, 25, 26 and 27 in the picture of
-  r25). They count towards the 2% and serve no flop closely.
+  and south corners, clusters 0, 2, 9, 25, 26 and 27). They count towards
+  the 2% and serve no flop closely.
 - Chain ends are not all near the scan pins on the south edge: chains 0 and
   4 start high in the die, and the gate-ordered chains use about twice the
   scan wire of r21's band stitching (216 against 103 mm in a trial).
@@ -335,7 +355,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 - The power ratios of the own check and of the views' power reports are
   read on the flow's own typical extraction, so that they run beside the
   sign-off run.
-- Three mutants survive in r25 (0, 15, 101), each argued in
+- Three mutants survive in r28 (0, 15, 101), each argued in
   `tb/README.rst`. Mutant 23 is caught by the output backpressure
   testbench, an extra bench, which a release does not count, so at a
   release it still survives.
