@@ -2,10 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record here. ``signoff.csv`` holds
-the main figures of r21 as the sign-off command wrote them with
+the main figures of r28 as the sign-off command wrote them with
 ``--record``, the last run that was signed off; later runs must stay within
-2% of it. r25 was run with ``--record`` too, but its figures are not taken
-over, since it failed. Figures are from the slow
+2% of it. Runs r26 and r27 are recorded in r28's record. Figures are from the slow
 corner (slow_1p08V_125C) with 5% derate and the specification's
 uncertainty unless a record says otherwise.
 
@@ -295,11 +294,11 @@ uncertainty unless a record says otherwise.
      - not recorded
    * - ``r28`` run of record: port registers balanced both ways in the ECO, on r26's routing
      - a2cbc94
-     - @@R28_STAGE@@
-     - @@R28_WNS@@
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +0.299 (sign-off, max RC)
      - 0
-     - @@R28_HOLD@@
+     - +0.052 fast, both modes (sign-off)
      - 0
-     - @@R28_DRC@@
-     - @@R28_AREA@@
-     - @@R28_CELLS@@
+     - 0 (sign-off DRC, LVS, antenna)
+     - 0.778 cells, 56.7% utilization
+     - 49,397 placed, 795 of them spare cells

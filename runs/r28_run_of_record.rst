@@ -208,7 +208,9 @@ slow (``u_input_buffer/alloc_beam[1]``, 0.36 ns late), and those of
 
 Mutants 0, 15 and 101 survive, as in r25; with the locked bench alone 27
 of 30 are caught, mutant 23 being the fourth survivor. The sign-off run
-took 51 minutes of DRC. ``runs/signoff.csv`` now holds r28's recorded
+took 51 minutes of DRC. The grid-current check ran after it and passed,
+with the worst segment at 23.3% of its DC limit (a VSS Metal1 rail; r25:
+23.5%). ``runs/signoff.csv`` now holds r28's recorded
 figures.
 
 Views

@@ -78,6 +78,7 @@ What r28 carries:
 | Port skew `shift`, slow | 1.2 ns | 0.954 ns | 0.732 ns |
 | Clock-pin slew, typical | 150 ps | 81.5 ps | 101.1 ps |
 | Static IR drop, VDD / VSS | 3% | 0.188% / 0.170% | 0.14% / 0.13% |
+| Grid current density | DC limits of the technology LEF | worst 23.3% of its limit | 19.6% |
 | Power, workload, typical | | 29.21 mW | 28.87 mW |
 | Idle / quarter-load power, of full load | 15% / 40% (budget r21 + 0.3 points) | 11.6% / 34.4% | 11.1% / 34.1% |
 | Full-load power, own check | budget r21's, spare flops aside | 31.19 mW (spare flops 0.139 mW) | 30.79 mW |
