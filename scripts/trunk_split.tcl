@@ -90,6 +90,10 @@ proc net_sinks {net} {
     } elseif {[regexp {^sg13g2_s?df} $master] && [[$pin getMTerm] getName] eq "CLK"} {
       lappend ::flop_cells $inst
       dict incr sinks "[unit_of $name] flop"
+    } elseif {$master eq "sg13g2_dllrq_1" && [[$pin getMTerm] getName] eq "GATE_N"} {
+      # scan lockup latches, clocked like the flops of their gate group
+      lappend ::flop_cells $inst
+      dict incr sinks "[unit_of $name] flop"
     } else {
       puts "TRUNK-SPLIT ERROR: clock sink of unknown kind [$inst getName] ($master, pin [[$pin getMTerm] getName])"
       exit 1
