@@ -148,6 +148,17 @@ among them). Hold delay cells on scan data alone, from the cell account:
 That is 8 over the aim of 150. The routing stage added 1,270 hold cells
 in all, 298 came at the clock stage and 3 at the ECO.
 
+Scan enable
+-----------
+
+The ``scan-enable`` report on the final database, in ``shift``::
+
+    tree cells 942, load pins 5220
+    slow  setup worst slack   10.872 ns at u_reg_cpu/held_addr[7]$_DFF_P_/SCE
+    fast  hold  worst slack    0.674 ns at u_loader/load_old[23]$_SDFF_PN0_/SCE
+    largest transition 1.120 ns at u_inverse_engine/butterfly.partial_gate.gate/SCE
+    latest arrival 6.796 ns after the port buffer's input, at u_loader/stage1_data\[16\]$_DFF_P_/SCE
+
 Spare cells
 -----------
 
@@ -273,6 +284,15 @@ From the own power check on the flow's typical extraction:
      - 1,444
      - 158
      - no
+
+The trunk split gives 1.637 mW of the 2.832 mW always-on trunk to the
+shared part above the units, and 0.597 mW, 0.203 mW and 0.104 mW to the
+input buffer's, the register file's and the replica access's branches.
+
+``make signoff`` ended with an error in its last step, the run-record
+reports: the trunk split stopped on the first lockup latch as a clock sink
+of unknown kind. It was fixed after the run (commit a4dc9b0) and run again
+on r28's database, which gave the figures above. Every other step passed.
 
 Not run or not met
 ------------------

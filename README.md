@@ -33,7 +33,10 @@ timing in both modes, port skew and IR drop among them, with nothing in
 `signoff/pending`, and every own check passes. The hand-off views were
 written from it, the standalone SDC of both modes at every corner matching
 the source SDC's slack at all 200 ports, and the Liberty views within
-0.010 ns of the netlist.
+0.010 ns of the netlist. `make signoff` still ended with an error in its
+last step, the run-record reports: the trunk split stopped on the lockup
+latches. It was fixed after the run (commit a4dc9b0) and run again on
+r28's database.
 
 Port skew in `func` meets its aim of 0.40 ns. The aims of release 1.4 that
 r28 misses, each with its figure below, are setup at slow of +0.5 ns, at
