@@ -13,7 +13,7 @@
 # converted only in the form
 #     set_input_delay|set_output_delay {*}$variable -max|-min BUDGET OBJECTS
 # with a numeric BUDGET, and any other line that names a reference, the mean
-# arrival or the sign-off command's SDC helpers stops the writer with
+# arrival or the sign-off command's SDC procedures stops the writer with
 # "unparsed port delay" or "unparsed line". Plain tclsh can run it, so that
 # the unit tests check every line of both modes' SDCs against it.
 proc standalone_sdc_lines {source_sdc lines reference_of} {
