@@ -475,6 +475,66 @@ def case_overflow():
     return image_words(hfm, lfm) + image_words(hfm, standard_lfm), records
 
 
+# Class 2 blocks: one beam whose forward transform writes a part of 16384 or
+# more in pass 0, and one each whose up or down sweep does so in a later pass,
+# so that the next pass shifts by 2. Each beam's second block has its
+# threshold just below the weaker of its two strongest peaks, which lies in
+# the sweep after the class 2 pass. Forward beam: (beam, waveform, up lag,
+# down lag, amplitude, noise, seed); the two beats at CLASS_TWO_BEAT of its
+# blocks 0 and 1 are the largest and the smallest sample, so that pass 0
+# writes (a - b) W / 4 = 23170 at index 320.
+CLASS_TWO_FORWARD = (0, HFM, 100, 110, 0.1, 0.001, 5)
+CLASS_TWO_BEAT = 64
+# Sweep beams, as above, with the sweep that has the class 2 pass. The
+# noise seeds were searched for: with them that sweep, and no other
+# transform of the block, writes a part of 16384 or more before its last pass.
+CLASS_TWO_SWEEPS = [(1, LFM, 80, 74, 0.5, 0.04, 91, "up"), (2, HFM, 66, 68, 0.6, 0.03, 57, "down")]
+CLASS_TWO_SCALES = {0: 77, 1: -300, 2: 1000}
+# The threshold lies this fraction of the peak below it.
+CLASS_TWO_MARGIN = 1 / 16384
+
+
+def class_two_signal(waveform, up, down, amplitude, noise, seed):
+    signal = BeamSignal(2)
+    signal.echo(waveform, 1, up, down, amplitude)
+    signal.noise(np.random.default_rng(seed), noise)
+    return [signal.block_words(0), signal.block_words(1)]
+
+
+def class_two_threshold(words, replica, waveform, scale, sweep):
+    """Settings of the second block, with the threshold just below the peak of the given sweep."""
+    old = model.unpack_samples(words[0])
+    new = model.unpack_samples(words[1])
+    result = model.process_block(old, new, replica, settings(waveform, 0, 15, scale), 0)
+    transform = result.up if sweep == "up" else result.down
+    peaks = result.up_peaks if sweep == "up" else result.down_peaks
+    level = peaks[0][1] * 4.0 ** transform.exponent
+    return settings(waveform, level * (1 - CLASS_TWO_MARGIN), 15, scale)
+
+
+def case_class_two():
+    """Blocks with a class 2 pass in the forward transform, the up sweep or the down sweep, each near its threshold."""
+    hfm, lfm = standard_waveforms()
+    waveforms = (hfm, lfm)
+    replicas = (hfm.words(), lfm.words())
+    beams = []
+
+    beam, waveform, up, down, amplitude, noise, seed = CLASS_TWO_FORWARD
+    words = class_two_signal(waveforms[waveform], up, down, amplitude, noise, seed)
+    words[0][CLASS_TWO_BEAT] = model.pack_sample(32767, 32767)
+    words[1][CLASS_TWO_BEAT] = model.pack_sample(-32768, -32768)
+    beams.append((beam, waveform, words, "up"))
+    for beam, waveform, up, down, amplitude, noise, seed, sweep in CLASS_TWO_SWEEPS:
+        beams.append((beam, waveform, class_two_signal(waveforms[waveform], up, down, amplitude, noise, seed), sweep))
+
+    records = []
+    for block in range(2):
+        for beam, waveform, words, sweep in beams:
+            block_settings = class_two_threshold(words, replicas[waveform], waveform, CLASS_TWO_SCALES[beam], sweep)
+            records += full_block(block_settings, beam, words[block])
+    return image_words(hfm, lfm), records
+
+
 def case_framing():
     """Discarded blocks on beams 2, 3 and 4, each followed by normal blocks of the same beam."""
     rng = np.random.default_rng(109)
@@ -540,6 +600,7 @@ CASES = {
     "overflow": case_overflow,
     "framing": case_framing,
     "resets": case_resets,
+    "class_two": case_class_two,
 }
 
 

@@ -16,6 +16,12 @@ coarse-gate-proof:
 backpressure-bench:
 	$(PYTHON) -m pytest -q tests/test_backpressure_bench.py
 
+# Class 2 run of the main testbench on the RTL and on a copy whose class
+# tracker never records class 2
+.PHONY: class-two-bench
+class-two-bench:
+	$(PYTHON) -m pytest -q tests/test_class_two_bench.py
+
 # Chains are stitched at placement, and its log gives their lengths.
 scan-shift: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON) scripts/scan_shift_check.py --odb $< --chain-log $(FLOW_BUILD)/logs/3_place.log

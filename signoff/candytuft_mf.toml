@@ -32,6 +32,15 @@ files = ["tb/candytuft_mf_stall_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=threshold +first_hold=15000 +hold=6000 +gap=20 +verilator+rand+reset+2 +verilator+seed+21"]
 
+# Class 2 blocks: the main testbench's overflow run on a second case, whose
+# blocks are the only ones that need a shift of 2 after a class 2 pass to
+# report their echo. The main testbench has its twelve runs already.
+[[extra_bench]]
+top = "candytuft_mf_tb"
+files = ["tb/candytuft_mf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=overflow +case=class_two +verilator+rand+reset+2 +verilator+seed+22"]
+
 # Scan chains are stitched in the layout; the RTL ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

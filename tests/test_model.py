@@ -570,3 +570,101 @@ def test_overflow_sees_wrong_first_down_shift(monkeypatch):
 
     monkeypatch.setattr(model, "inverse_sweep", down_shift_zero)
     assert HAZARD_BLOCKS - 1 in changed_blocks(overflow_run())
+
+
+# Class 2 blocks
+
+def class_two_fault(engine):
+    """Hooks for a class tracker that never records class 2, in the forward engine, the inverse engine or both.
+
+    The forward engine's tracker gives the classes of the forward passes and
+    of the down products, the inverse engine's those of the up products and
+    of both sweeps' passes. A class 2 is then taken as class 1.
+    """
+    forward = engine in ("forward", "both")
+    inverse = engine in ("inverse", "both")
+    value_class = model.value_class
+    forward_transform = model.forward_transform
+    product_pass = model.product_pass
+    inverse_sweep = model.inverse_sweep
+
+    def capped(re, im):
+        return min(value_class(re, im), 1)
+
+    def with_classes(function, capped_here):
+        def run(*args):
+            model.value_class = capped if capped_here else value_class
+            try:
+                return function(*args)
+            finally:
+                model.value_class = value_class
+        return run
+
+    def products(*args):
+        result = product_pass(*args)
+        if inverse:
+            result.up_class = min(result.up_class, 1)
+        if forward:
+            result.down_class = min(result.down_class, 1)
+        return result
+
+    return {"forward_transform": with_classes(forward_transform, forward), "product_pass": products,
+            "inverse_sweep": with_classes(inverse_sweep, inverse)}
+
+
+def case_reports(name):
+    return [r.words for r in model.run_case(CASES / name)]
+
+
+def changed_reports(name, engine, monkeypatch):
+    expected = model.decode_expected(model.read_hex(CASES / name / "expected.hex"))
+    with monkeypatch.context() as patch:
+        for attribute, hook in class_two_fault(engine).items():
+            patch.setattr(model, attribute, hook)
+        words = case_reports(name)
+    assert len(words) == len(expected)
+    return [index for index, (want, got) in enumerate(zip(expected, words)) if want != got]
+
+
+def test_class_two_blocks_reach_class_two():
+    _, _, reports = gen_cases.build_case("class_two")
+    beams = [gen_cases.CLASS_TWO_FORWARD[0]] + [entry[0] for entry in gen_cases.CLASS_TWO_SWEEPS]
+    assert [r.beam for r in reports] == beams + beams
+    forward, up_sweep, down_sweep = (r.result for r in reports[len(beams):])
+
+    assert np.abs(np.concatenate(forward.forward.passes[0])).max() == 23170
+    assert forward.forward.classes[0] == 2 and forward.forward.shifts[1] == 2
+    assert 2 not in forward.up.shifts[1:] + forward.down.shifts[1:]
+    assert 2 in up_sweep.up.shifts[1:] and 2 not in up_sweep.down.shifts[1:] + up_sweep.forward.classes
+    assert 2 in down_sweep.down.shifts[1:] and 2 not in down_sweep.up.shifts[1:] + down_sweep.forward.classes
+    for result in (forward, up_sweep, down_sweep):
+        assert result.products.up_class < 2 and result.products.down_class < 2
+
+    # Each second block reports its echo, and its threshold lies within the
+    # margin below the peak of the sweep after the class 2 pass.
+    echoes = [gen_cases.CLASS_TWO_FORWARD[2:4] + ("up",)] + [(e[2], e[3], e[7]) for e in gen_cases.CLASS_TWO_SWEEPS]
+    for report, (up, down, sweep) in zip(reports[len(beams):], echoes):
+        result = report.result
+        fields = [model.decode_word(w) for w in result.words]
+        assert [(f["range_sum"], f["lag_diff"]) for f in fields] == [(up + down, up - down)]
+        transform = result.up if sweep == "up" else result.down
+        lag, magnitude = (result.up_peaks if sweep == "up" else result.down_peaks)[0]
+        assert lag == (up if sweep == "up" else down)
+        level = magnitude * 4 ** transform.exponent
+        limit = report.settings.thr_mantissa * 2 ** report.settings.thr_exponent
+        assert level * (1 - 2 * gen_cases.CLASS_TWO_MARGIN) < limit < level
+
+
+# The forward engine's fault changes the forward beam's second report, the
+# inverse engine's the two sweep beams' second reports.
+@pytest.mark.parametrize("engine, changed", [("forward", [3]), ("inverse", [4, 5]), ("both", [3, 4, 5])])
+def test_class_two_blocks_see_class_two_lost(engine, changed, monkeypatch):
+    assert changed_reports("class_two", "none", monkeypatch) == []
+    assert changed_reports("class_two", engine, monkeypatch) == changed
+
+
+def test_other_cases_miss_class_two_lost(monkeypatch):
+    """No other case changes when class 2 is never recorded, which is why the class 2 blocks were added."""
+    for name in gen_cases.CASES:
+        if name != "class_two":
+            assert changed_reports(name, "both", monkeypatch) == [], name

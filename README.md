@@ -257,6 +257,7 @@ held by it.
 | `make run-reports` | the run-record reports that judge nothing: `cell-account` (cells and area by stage and kind), `eco-wire-diff` (nets whose wires the ECO stage moved, with the slack change on them), `trunk-split` (idle always-on trunk by unit), `sram-clocks`, `scan-enable` (the `scan_en` tree in `shift`: worst slack, transition, latest arrival) and `pictures` (layout with the macros named, placement by unit, spare clusters, clock tree) |
 | `make coarse-gate-proof` | the coarse clock gate proof on the RTL |
 | `make backpressure-bench` | the output backpressure testbench on the RTL and on a copy with mutant 23 applied |
+| `make class-two-bench` | the main testbench's class 2 run on the RTL and on a copy whose class tracker never records class 2 |
 | `make cases` | rewrites the bench cases from the reference model |
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
