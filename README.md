@@ -364,6 +364,14 @@ command. What remains:
   `tb/README.rst`. Mutant 23 is caught by the output backpressure
   testbench, an extra bench, which a release does not count, so at a
   release it still survives.
+- A class tracker that never records class 2 passes all twelve runs of
+  the main testbench and the stall run, because no report of their cases
+  depends on the shift after a class 2 pass. The class 2 run (the main
+  testbench on the case `class_two`, listed as an extra bench because the
+  main testbench has its twelve runs) catches it, and
+  `make class-two-bench` shows that on a patched copy (`tb/README.rst`,
+  *Class 2 run*). A release does not count an extra bench, and products of
+  class 2 are still not reached by any case.
 - The coarse gate proof finds its gates by instance name and is one cycle
   deep from any state. The closed-gate assertions see only the states that
   the bench reaches.
