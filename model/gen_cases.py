@@ -477,9 +477,10 @@ def case_overflow():
 
 # Class 2 blocks: one beam whose forward transform writes a part of 16384 or
 # more in pass 0, and one each whose up or down sweep does so in a later pass,
-# so that the next pass shifts by 2. Each beam's second block has its
-# threshold just below the weaker of its two strongest peaks, which lies in
-# the sweep after the class 2 pass. Forward beam: (beam, waveform, up lag,
+# so that the next pass shifts by 2. Both blocks of a beam have their
+# threshold just below the strongest peak of the second block's up sweep
+# (forward beam) or of its sweep with the class 2 pass, which is the weaker
+# of the block's two strongest peaks. Forward beam: (beam, waveform, up lag,
 # down lag, amplitude, noise, seed); the two beats at CLASS_TWO_BEAT of its
 # blocks 0 and 1 are the largest and the smallest sample, so that pass 0
 # writes (a - b) W / 4 = 23170 at index 320.
@@ -487,7 +488,8 @@ CLASS_TWO_FORWARD = (0, HFM, 100, 110, 0.1, 0.001, 5)
 CLASS_TWO_BEAT = 64
 # Sweep beams, as above, with the sweep that has the class 2 pass. The
 # noise seeds were searched for: with them that sweep, and no other
-# transform of the block, writes a part of 16384 or more before its last pass.
+# transform of the block, writes a part of 16384 or more before its last
+# pass, and the peak after it comes out lower when the next pass shifts by 1.
 CLASS_TWO_SWEEPS = [(1, LFM, 80, 74, 0.5, 0.04, 91, "up"), (2, HFM, 66, 68, 0.6, 0.03, 57, "down")]
 CLASS_TWO_SCALES = {0: 77, 1: -300, 2: 1000}
 # The threshold lies this fraction of the peak below it.
