@@ -262,8 +262,9 @@ held by it.
 | `make rom` | rewrites the twiddle ROM from the model's table |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
-it. It took about 20 minutes on 3 threads in a rehearsal on commit 1619be3,
-beside two sign-off runs. `build/` may be a link to a cache
+it. It took about 13 minutes on 8 threads in a rehearsal on commit 681b2f6
+(a clean clone, CI=true and an empty HOME), and about 20 minutes on 3
+threads on commit 1619be3 beside two sign-off runs. `build/` may be a link to a cache
 folder, and every stage reruns when the content of its inputs changes. The
 layout stages write `build/candytuft_mf/reports/*_summary.rpt`, and the ECO
 stage (`5_2_eco`) keeps the routed database as it is when its extraction
